@@ -1,0 +1,80 @@
+===========================
+Reedbed-BFR Design Review
+===========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reading the requirements and the
+plan alone and working concrete cases through it. A second reading of the
+plan added five cases, listed in section 3. Each finding below gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusargs.
+
+2 Findings of the first review
+==============================
+
+The findings of the first review are listed below.
+
+.. table:: First review
+
+   ====  ==================================================  ========  ===============================================  ==============================================
+   Ref   Failing case                                        Severity  Fix                                              Covered by
+   ====  ==================================================  ========  ===============================================  ==============================================
+   O1    Segment list replaced while the previous report     Serious   Tags travel with each tone                       ``test=mixed``, reports of two users with
+         is still in the lanes, so late tones use the                                                                   edges near tone 60, in both orders
+         next user's list
+   O2    Lane count chosen by size breaks a fixed            Serious   Limit per lane, lane count read from ``ID``,     ``test=workload``, figures
+         throughput limit                                              stagger floor(32 j / LANES), back end for 5      ``report_cycles`` and ``lanes``
+   O3    Tone FIFO too shallow and rotator at the lanes'     Serious   Rotator at twice the lanes' rate, FIFO depth     ``test=codebooks`` with an edge before every
+         rate when an edge precedes every tone                         from the estimator's latency, same-entry         tone, FIFO overflow assertion, accumulator
+                                                                       updates on consecutive cycles                    proof
+   L1    APB bridge hangs after a core reset shorter than    Serious   Core reset synchronized into ``clk_apb`` with    ``test=core_reset``, pulses of 1, 2 and 3
+         one ``clk_apb`` period                                        asynchronous assertion, pslverr while in         core cycles at several phases
+                                                                       reset, request synchronizer without reset
+   L2    Ready ports accept a transfer at the first edge     Serious   Ready flip-flops cleared asynchronously,         ``test=core_reset``, reset asserted in the
+         of a core reset                                               responses carry user and address                 cycle of a handshake and the one after
+   L3    Registered ``pcd_rsp_ready`` cannot carry a word    Serious   Ready drives the skid buffer's load enable       ``test=backpressure``, single-cycle highs
+         per cycle                                                                                                      and lows, rate with ready held
+   B1    Back-end region overfilled at 116%                  Serious   Regions re-divided for about 65% density         Floorplan check on the placed database
+   O4    Edge estimator rate against its cell budget         Moderate  One column per 2 cycles, 16 multipliers          Cell count of ``bfr_edge`` at synthesis
+   O5    A second report overwrites a full, unread buffer    Moderate  Header held while the user's buffer is busy      ``test=mixed``, two reports of one user
+   L5    Next beat after a mid-report reset taken as a       Moderate  Header fields that must read 8x2, reserved       ``test=core_reset`` at beats 1, 100, 208;
+         header                                                        bits zero, beat count to ``rpt_tlast``           ``test=errors``, short and long reports
+   L6    User table and segment list sampled at different    Moderate  Staging registers and per-user commit,           ``test=commit``
+         times                                                         captured at header acceptance
+   L7    Gated units miss the synchronous reset              Moderate  Clock gate enables forced on in reset            Four-state simulation of the netlist from X
+   B3    One feed point per bump exceeds 3% IR drop          Moderate  Each bump feeds its pad's straps as a row of     Sign-off ``ir`` on VDD and VSS
+                                                                       points
+   B4    LVT slack too small to move arrays to RVT           Moderate  Vt planned by unit, stages cut for 500 ps in     Vt count and SS timing after recovery
+                                                                       LVT with 10% spare
+   B5    SRAM clock window invites thousands of hold         Moderate  SRAM clock pins 20 to 50 ps ahead of the         Clock arrival check after the tree, hold
+         buffers                                                       flip-flops' mean                                 buffer count on SRAM inputs
+   B6    The locked cell ceiling of 160,000 passes far       Moderate  None: the ceiling is twice the plan on purpose,  Cell count of each synthesis in ``runs/``
+         more than planned                                             each synthesis is compared with 80,000
+   B7    Macro origins off the M4 track                      Minor     Origins on 0.048 um in y, site grid in x         Floorplan check, macro grid
+   ====  ==================================================  ========  ===============================================  ==============================================
+
+3 Cases of the second reading
+=============================
+
+The five cases of the second reading held for the plan. Each was settled in
+the specification and the reference model, as listed below.
+
+.. table:: Second reading
+
+   ====  ==================================================  ========  ===============================================  ==============================================
+   Ref   Failing case                                        Severity  Fix                                              Covered by
+   ====  ==================================================  ========  ===============================================  ==============================================
+   R1    Core reset reaches the APB state machine through    Serious   Two more ``clk_apb`` flip-flops after the        ``test=core_reset``, short pulses at several
+         one asynchronous path, so the state and pready                synchronizer                                     phases; crossing check on the netlist
+         flip-flops can part
+   R2    Map layout and validity undefined for a partial     Serious   Word address 3p for tone index p, valid tone     ``test=mixed``, full report then a partial
+         report                                                        range per map, err outside it                    one, reads outside the range
+   R3    A reader combines two reports in one matrix         Serious   ``pcd_rsp_seq`` with every response, reader      ``test=mixed``, seq increments and changes
+                                                                       rereads on a change                              across a rebuild
+   R4    Accumulator has no start value for a new report,    Serious   First tone clears both entries and makes no      ``test=mixed``, the same report twice gives
+         and the first tone pairs with another report's                estimate                                         the same words
+   R5    Codebook in the header and in the registers can     Moderate  Header must match the committed codebook and     ``test=errors``, codebook and bandwidth
+         differ                                                        bandwidth mode, else dropped                     mismatch
+   ====  ==================================================  ========  ===============================================  ==============================================

@@ -1,0 +1,475 @@
+=========================================
+Reedbed-BFR Beamforming Feedback Resolver
+=========================================
+
+1 Design
+========
+
+The beamforming feedback resolver ``bfr`` turns the compressed beamforming
+reports of up to eight stations into the precoder maps that the transmit
+steering block of an 8-antenna Wi-Fi 6 access point applies. Each report
+carries, for up to 64 tones, the 26 Givens angles of an 8x2 unitary matrix.
+The block rebuilds each tone's matrix, removes the phase steps between the
+report's segments, and stores the result as 192 words of 128 bits per user.
+
+The block is one flat level named ``bfr`` on ASAP7 with 16 SRAM macros and a
+planned 80,000 placed cells, two thirds of them in the reconstruction lanes.
+It has no hardened partitions, so there is no hierarchy to time flat, and
+sign-off timing of the flat layout is the whole timing of the block. Ports,
+registers and their behaviour are specified in the interface specification.
+
+The targets of the block are listed below.
+
+.. table:: Targets
+
+   ===============================  =========================================
+   Item                             Target
+   ===============================  =========================================
+   Core clock ``clk_core``          690 ps (1.45 GHz) at SS, 0.63 V, 100 C
+   Hold                             Met at SS and FF
+   APB clock ``clk_apb``            5 ns, asynchronous to the core clock
+   Uncertainty                      20 ps setup, 8 ps hold
+   Report stream budget             310 ps input and output
+   Precoder port budget             275 ps input and output
+   APB budget                       2.5 ns input and output
+   Scan shift                       100 MHz, 16 balanced chains
+   Throughput                       34 cycles per tone per lane at most
+   Utilization at RTL freeze        63%
+   Static IR drop                   3% per rail at most
+   Vt mix                           RVT at least 35%, SLVT at most 32% of standard cells
+   ===============================  =========================================
+
+2 Data flow
+===========
+
+2.1 Units
+---------
+
+Data moves from the west edge to the east edge through the units below, one
+module for each.
+
+.. table:: Units
+
+   =====================  =================  ==============================================  ===========================
+   Unit                   Module             Function                                        Rate
+   =====================  =================  ==============================================  ===========================
+   Ingress                ``bfr_ingress``    Skid buffer, header check, beat count,          1 beat per cycle
+                                             buffer states and descriptors
+   Report buffers         ``bfr_rbuf``       8 ``bfr_sram_256x64``, one report per user      1 word per cycle
+   Unpacker               ``bfr_unpack``     Extracts 26 codes a tone, converts them to       faster than the lanes
+                                             table indices, tags the tone
+   Lanes                  ``bfr_lane``       Givens and phase sequence, with angle tables    1 tone per 32 cycles each
+   Tone FIFO              ``bfr_tone_fifo``  Holds tones in band order for their phase
+   Edge estimator         ``bfr_edge``       Inner products at a segment start, CORDIC       1 column per 2 cycles
+   Phase accumulator      ``bfr_phase_acc``  16 phases, read, add and write in one cycle     1 update per cycle
+   Column rotator         ``bfr_col_rot``    Multiplies each column by its phase             4 elements per cycle
+   Merger                 ``bfr_merge``      Packs a tone into 3 words, owns map state       1 word per cycle
+   Precoder maps          ``bfr_pmap``       8 ``bfr_sram_256x128``                          1 word per cycle
+   Precoder port          ``bfr_pcd``        Request check, bank select, response FIFO       1 word per cycle
+   Bridge and registers   ``bfr_apb_bridge``, Four-phase handshake into ``clk_core``,
+                          ``bfr_regs``       user table, segment lists, status
+   =====================  =================  ==============================================  ===========================
+
+2.2 Tones and tags
+------------------
+
+The unpacker tags each tone with its user, its tone index, whether it is the
+first or the last tone of its report, whether it starts a segment, and the
+report's tone range. The tag travels with the tone through the lanes and the
+back end. Reports of different users can therefore follow each other through
+the lanes without a gap, and every unit downstream acts on the tag rather than
+on a shared copy of the configuration.
+
+2.3 Lane slots
+--------------
+
+A free-running five-bit slot counter gives lane j a load slot when the count
+equals floor(32 j / LANES). The unpacker gives the next tone to the next slot
+that comes, and every lane has the same fixed latency, so finished tones leave
+the lanes in band order, one every 32 / LANES cycles at most, and never two
+in one cycle. The back end has no backpressure to the lanes, so it is sized
+for LANES = 5.
+
+2.4 Throughput
+--------------
+
+With LANES = 4, a 64-tone report takes 16 slots of 32 cycles, or 512 cycles,
+plus the pipeline fill, which overlaps the next report. The largest report is
+209 beats, so the ingress and the unpacker, at one word per cycle, are not
+the limit. The bench's workload run measures the mean interval between map
+completions and the lane count, and the limit is 34 cycles per tone per lane,
+which is 544 cycles per report at four lanes.
+
+3 Number formats and order of operations
+========================================
+
+3.1 Formats
+-----------
+
+Table entries, matrix elements and every rotation result are 12-bit two's
+complement numbers with 10 fractional bits, so 1.0 is 1024. A product of two
+of them has 20 fractional bits. Every result is one dot-2 product,
+round(a b + c d), rounded once after the exact sum to 10 fractional bits, to
+nearest with ties away from zero::
+
+   rnd(x) = sign(x) * floor((|x| + 512) / 1024)
+
+No result can leave the 12-bit range, because every step is a rotation that
+keeps the norm of a column of a unitary matrix, and the reference model
+asserts this. Phases are 12-bit unsigned fractions of a turn and wrap.
+
+3.2 Angles and tables
+---------------------
+
+Angles follow the standard's quantization, phi = pi (2k + 1) / 2^b_phi and
+psi = pi (2k + 1) / 2^(b_psi + 2). For the four HE codebooks all of them are
+multiples of pi / 512, so the unpacker turns a code k into a table index in
+units of pi / 512::
+
+   phi index = (2k + 1) << (9 - b_phi)
+   psi index = (2k + 1) << (7 - b_psi)
+
+One quarter-wave table serves the lanes and the rotator. It is generated by
+``model/gen_tables.py`` as ``Q(p) = round(1024 sin(2 pi p / 4096))`` for p = 0
+to 1024, ties away from zero. A 12-bit phase p looks up its sine by quadrant
+p[11:10] and offset o = p[9:0] as Q(o), Q(1024 - o), -Q(o) or -Q(1024 - o),
+and its cosine as the sine of p + 1024. An angle index i is the phase 4i.
+
+3.3 Reconstruction
+------------------
+
+The lanes apply the standard's sequence of Givens rotations and phase
+rotations to the first two columns of the 8x8 identity, with rows r = 0 to 7
+for the standard's 1 to 8. The steps, in order, are:
+
+#. Givens rotations of rows 1 and l by psi(l+1, 2), for l = 7 down to 2.
+#. Phase rotations of rows 1 to 6 by phi(r+1, 2).
+#. Givens rotations of rows 0 and l by psi(l+1, 1), for l = 7 down to 1.
+#. Phase rotations of rows 0 to 6 by phi(r+1, 1).
+
+With c and s the table's cosine and sine, a Givens rotation of rows i and l
+computes, for each column and for the real and imaginary parts alike,
+``V[i] = rnd(c V[i] - s V[l])`` and ``V[l] = rnd(s V[i] + c V[l])`` from the old
+values. A phase rotation of a row computes ``re = rnd(c re - s im)`` and
+``im = rnd(s re + c im)``. Steps that share no element commute exactly, so
+any schedule that keeps dependent steps in order gives the same bits.
+
+3.4 Segment phase
+-----------------
+
+A station computes each segment of a partial-bandwidth report on its own, so
+each segment's matrices carry an arbitrary phase per column. The block
+removes the step at each segment start. Each user has one 12-bit accumulator
+per column. For each tone, in band order:
+
+* at the first tone of a report both of the user's accumulators are set to 0
+  and no edge estimate is made, because the previous tone in the pipeline
+  belongs to another report;
+* at a tone whose bit in the report's segment mask is 1, the edge estimator
+  forms, for each column c, the exact inner product
+  ``P = sum over r of conj(W[r][c]) V[r][c]`` of the previous tone W and this
+  tone V, both as the lanes produced them, takes its phase theta, and the
+  accumulator adds theta modulo 4096;
+* the tone is then rotated by e^(-j acc) of its column with
+  ``re' = rnd(cs re + sn im)`` and ``im' = rnd(cs im - sn re)``.
+
+The rotated previous tone and the rotated segment start then differ by no
+phase beyond the estimate's rounding.
+
+3.5 Phase extraction
+--------------------
+
+The phase of P = X + jY is found by CORDIC vectoring in plain two's
+complement, with 28-bit X and Y and a 16-bit angle z in units of 1/65536 of a
+turn. If X is negative, X and Y are negated and z starts at 32768, otherwise
+at 0. Then for i = 0 to 13, where Y >= 0, X += Y >>> i, Y -= X >>> i and
+z += A[i], and otherwise the signs are reversed. A zero inner product takes
+the first branch at every step and gives theta = 1136. The angles A[i] =
+round(65536 atan(2^-i) / (2 pi)) are 8192, 4836, 2555, 1297, 651, 326, 163,
+81, 41, 20, 10, 5, 3 and 1. The phase is theta = ((z + 8) >> 4) mod 4096. The
+inner product is reduced in carry-save form ahead of one carry-propagate
+adder, after *Carry-Save and Multi-Operand Addition*, section on multi-operand
+reduction trees. The redundant form of *High-Radix Redundant CORDIC* was not
+needed at this rate, because the iterations are pipelined two to a stage.
+
+3.6 Reference model
+-------------------
+
+``model/bfr_model.py`` implements sections 3.1 to 3.5 in integer arithmetic
+and the block's behaviour at its ports as a transaction-level model.
+``model/gen_cases.py`` generates the bench's cases into ``tests/cases``. The
+model, not the RTL, is the reference for every expected value.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other in the functional mode,
+and a scan shift mode in which both ports are driven from one 100 MHz source.
+
+.. table:: Clocks by mode
+
+   =============  ===========  =======
+   Clock          ``func``     ``shift``
+   =============  ===========  =======
+   ``clk_core``   690 ps       10 ns
+   ``clk_apb``    5 ns         10 ns
+   =============  ===========  =======
+
+Uncertainty is 20 ps for setup and 8 ps for hold in both modes. The two
+clocks meet only in the register bridge and in the interrupt and reset
+synchronizers. Each such path is bounded by a maximum delay of one core
+period and has no hold check.
+
+4.2 Resets
+----------
+
+The block has three reset synchronizers of the ``bfr_reset_sync`` kind. Each
+asserts asynchronously and releases after two edges of its clock:
+``rst_core_n`` into ``clk_core``, ``rst_apb_n`` into ``clk_apb``, and
+``rst_core_n`` into ``clk_apb``. The third lets the APB side see a core reset
+of any width. Its output passes two more ``clk_apb`` flip-flops before the
+bridge uses it, so that every flip-flop of the APB state machine sees the
+reset on the same edge. Without them a reset that falls inside the setup
+window of one edge can reach the state flip-flop and miss the ``apb_pready``
+flip-flop, which leaves the master waiting.
+
+Outside the synchronizers and two ready flip-flops, every flip-flop has a
+synchronous reset or none, because ASAP7 has no scan flip-flop with an
+asynchronous reset. ``rpt_tready`` and ``pcd_req_ready`` are cleared
+asynchronously by the synchronized core reset and stay out of the scan chains,
+so that no port accepts a transfer while the logic behind it is in reset.
+Every clock gate's enable is forced on while its domain is in reset, so that
+gated units see the synchronous reset. In ``scan_mode`` each synchronizer
+output follows its reset port. The minimum width of each reset is two cycles
+of its own clock.
+
+4.3 Register bridge
+-------------------
+
+The bridge carries one APB transfer at a time into ``clk_core`` by a
+four-phase handshake. The APB side holds address, data and direction, raises
+its request, waits for the synchronized acknowledge, returns the read data
+and drops the request, and the core side drops the acknowledge when it sees
+the request low. Held data cross as qualified signals. While the APB side
+sees the core in reset it ends every transfer with ``apb_pslverr`` and drops
+its request, and afterwards it raises a new request only once the
+acknowledge is low. The core side's request synchronizer has no reset, and
+after a core reset the core acts on a request only once it has seen the
+request line low. A short core reset therefore can neither hang the bus nor
+replay an aborted write.
+
+5 Memories
+==========
+
+The block has 16 single-port SRAM macros from the kit's fake RAM set, each
+behind a wrapper with the project's own behavioural model.
+
+.. table:: Memories
+
+   ================  ===================  =====  ==============  ====================
+   Memory            Macro                Count  Size (um)       Orientation
+   ================  ===================  =====  ==============  ====================
+   Report buffer     ``fakeram_256x64``   8      16.72 x 42.00   MY and R0 in pairs
+   Precoder map      ``fakeram_256x128``  8      16.72 x 84.00   MY and R0 in pairs
+   ================  ===================  =====  ==============  ====================
+
+A 64-tone report with the largest codebook takes 208 words and its header, so
+one report fits a buffer. Read data of every macro is registered next to the
+macro before the bank select, which is an AND-OR tree with registered one-hot
+selects, so a read takes three cycles from address to selected data. The
+macros' Liberty views are typical only, so sign-off derates them by 10% and
+every figure that rests on them is an estimate.
+
+Reads and writes never meet on one macro. A report buffer is written only
+while its state is filling and read only while its state is reading. A map
+is written only while it is marked invalid, which happens at least one cycle
+before the first write, and the precoder port reads only valid maps.
+
+6 Timing
+========
+
+6.1 Stage budget
+----------------
+
+The budget of a register-to-register stage at SS follows from the period.
+
+.. table:: Stage budget at SS
+
+   ====================================  =========
+   Item                                  ps
+   ====================================  =========
+   Period                                690
+   Setup uncertainty                     -20
+   Scan flip-flop clock to output        -90
+   Scan flip-flop setup                  -40
+   Clock derate, 5% of unshared latency  -15
+   Logic before data derate              525
+   Logic after the 5% data derate        500
+   ====================================  =========
+
+Stages are cut so that each meets 500 ps in LVT cells with about 10% to
+spare, so that Vt recovery can move the arrays' less critical cells to RVT,
+which is about 1.3 times slower at SS.
+
+6.2 Critical paths
+------------------
+
+Three paths carry most of the risk, and each has its own plan.
+
+.. table:: Critical paths
+
+   ===============================  ==================================================
+   Path                             Plan
+   ===============================  ==================================================
+   Phase accumulator loop           One-hot entry select and increment from registers,
+                                    16:1 AND-OR read, 12-bit adder, write enable
+   SRAM read through bank select    Captured next to each macro, then AND-OR and a register
+   Lane multiplier arrays           Booth recoding and a 4:2 compressor tree in one stage,
+                                    adder and rounding in the next
+   ===============================  ==================================================
+
+6.3 Ports
+---------
+
+Port budgets count from the mean clock arrival at the registers. The report
+stream has 310 ps, the precoder port 275 ps and APB 2.5 ns, in and out.
+``rpt_tvalid`` and ``pcd_rsp_ready`` drive the load enables of their skid
+buffers, and every other input is captured by a flip-flop.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle twice as wide as tall. The first estimate is
+326.16 x 162.00 um, which gives 63% utilization for 15,400 um2 of standard
+cells and 16,854 um2 of macros, with the keep-out left out of the core. It is
+fixed from measured area at RTL freeze.
+
+7.2 Regions
+-----------
+
+Regions follow the data flow from west to east. Coordinates are for the
+first estimate, with x from the west edge and y from the south edge.
+
+.. table:: Regions
+
+   ==================================  ==============  ============  ===============================
+   Region                              x (um)          y (um)        Contents
+   ==================================  ==============  ============  ===============================
+   Report buffers                      0 to 93         78 to 162     Two rows of two pairs
+   Precoder maps                       93.5 to 280     78 to 162     One row of four pairs
+   Monitor keep-out                    286.16 to 326   122 to 162    No cells, no routing on M1 to M5
+   Ingress, unpacker, APB              0 to 45         0 to 78       Next to the west and south pins
+   Lanes                               45 to 230       0 to 78       One column each
+   FIFO, edge, accumulator, rotator,   230 to 300      0 to 78       Merger below the maps' write bus
+   merger
+   Precoder port                       300 to 326      0 to 122      Bank select, response FIFO
+   ==================================  ==============  ============  ===============================
+
+Macros face each other in pairs, MY and R0, with their pins in the channel
+between them, where the capture registers sit. Macro origins lie on the M4
+track pitch of 0.048 um in y and on the site grid in x, so that every macro
+pin is on a track. Pins are the report stream on the west edge, the precoder
+port on the east edge below the keep-out, and APB, scan, clocks and resets on
+the south edge with ``clk_core`` near the middle.
+
+8 Power grid
+============
+
+The grid has M1 and M2 rails, M5 and M6 straps that also reach the SRAMs' M4
+supply pins, and an M8 and M9 mesh that carries the block's supply pins.
+Signals stay on M1 to M7, and nothing below M6 enters the keep-out. IR drop
+is judged with each rail's bumps 50 um apart, each bump feeding the M9 straps
+under its 16 um pad as a row of points, and with each ``fakeram_256x64`` at
+2.0 mW and each ``fakeram_256x128`` at 3.5 mW.
+
+The expected drop follows from the power. The macros draw 44 mW, and the
+logic is estimated at 60 to 80 mW, so the block draws 100 to 120 mW over
+about 0.05 mm2, or 2.0 to 2.4 W/mm2. At 1.6 W/mm2 such a grid fed under the
+pads dropped 1.3% on this kit, so the mesh is expected to drop about 2%,
+within the 3% limit. This is an estimate, confirmed by sign-off on the
+workload's activity.
+
+9 Clock tree
+============
+
+``clk_core`` has one tree for the flip-flops and the SRAM clock pins, built
+with M5 wiring rules, with a clock gate for each lane and one for the edge
+estimator (``bfr_clock_gate``, an ICG with its test enable on ``scan_en``).
+The SRAMs' clock pins are clocked 20 to 50 ps ahead of the flip-flops' mean
+arrival and never after it, because their views ask 50 ps of hold on every
+input. The flow's own check holds skew at the flip-flops to 35 ps.
+
+10 Scan
+=======
+
+All flip-flops but the synchronizers and the two ready flip-flops are scan
+flip-flops (SDFH) in 16 chains balanced within one flip-flop, stitched by
+location after global placement. A chain that passes from one clock tree to
+the other does so through a lockup latch, and no chain ends on a
+synchronizer's first stage. The chains are flushed in a simulation of the
+final netlist, and equivalence holds ``scan_en`` and ``scan_mode`` at 0.
+
+11 Vt mix
+=========
+
+The Vt mix is planned by unit. Flip-flops, storage, FIFOs, the APB side and
+control are mapped to RVT, and the arithmetic to LVT with SLVT only where a
+path needs it. After closure a scripted stage swaps cells to higher Vt by
+slack on the routed database until RVT is at least 35% and SLVT at most 32%
+of standard cells by count, taps, fill and decap aside. Leakage is reported at
+TT for the recovered database, which is the one signed off.
+
+12 Size
+=======
+
+``LANES`` is set between 2 and 5 from the first synthesis so that the placed
+count comes nearest 80,000 cells. The plan's estimate at four lanes is
+listed below.
+
+.. table:: Size estimate
+
+   ===============================================  =======  ===========
+   Unit                                             Cells    Flip-flops
+   ===============================================  =======  ===========
+   Lanes (4)                                        52,000   11,000
+   Unpacker and tables                              5,000    1,200
+   Ingress and buffer select                        3,000    900
+   Tone FIFO                                        2,500    1,900
+   Edge estimator                                   8,000    1,200
+   Accumulator, rotator, merger                     7,000    1,400
+   Precoder port                                    3,000    1,500
+   Bridge, registers, staging and descriptors       4,000    1,800
+   Total                                            84,500   20,900
+   ===============================================  =======  ===========
+
+13 Departures from the plan
+===========================
+
+The specification refines the plan in the places below, each for the reason
+given.
+
+.. table:: Departures from the plan
+
+   ==============================================  ==================================================
+   Change                                          Reason
+   ==============================================  ==================================================
+   ``pcd_rsp_seq`` added to the precoder port      A reader could otherwise combine words of two
+                                                   reports in one tone's matrix with no error
+   Map word address is three times the tone's      A partial report must land where the steering
+   index in the band, with a valid tone range      block expects it, and words outside it must not
+   per map                                         pass as current data
+   A report's first tone clears both of its        A new report would otherwise start from the last
+   user's accumulators and makes no estimate       report's phase, or from another user's tone
+   Header codebook and bandwidth mode must equal   Two sources of the codebook could otherwise
+   the committed ones                              disagree and corrupt the map silently
+   Two more ``clk_apb`` flip-flops after the       All APB-side flip-flops then see a core reset on
+   core reset synchronizer into ``clk_apb``        the same edge
+   Tone indices 0 to 63 in the header in place     The receive MAC converts the standard's RU indices
+   of the standard's RU indices                    before the report reaches the block
+   ==============================================  ==================================================
