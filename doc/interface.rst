@@ -319,7 +319,9 @@ Requests that meet on one resource have the outcomes below.
 Asserting ``rst_core_n`` clears the register file, every report buffer's
 state, the resolver's pipeline, all maps' valid flags, ranges and sequence
 numbers, and the precoder port. Requests inside the precoder port are dropped
-with no response, and a report partly received is lost. After the reset the
+with no response, except that a response already presented when the reset is
+asserted can still be transferred at the first edge of the reset. A report
+partly received is lost. After the reset the
 next beat on the stream is taken as a header. A sender that finishes a packet
 cut by the reset sends a beat that fails the header check, so the rest of
 that packet is dropped and the user's ``ERR_STATUS`` bit is set. Map contents
