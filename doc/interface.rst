@@ -166,14 +166,17 @@ beat is set, once for each dropped report.
 -----------------------
 
 Each user has one report buffer. A report for a user whose buffer still holds
-an unresolved report waits at its header beat, with ``rpt_tready`` low, until
-that buffer is free. This holds the whole stream. The order in which complete
+an unresolved report waits at its header beat until that buffer is free. The
+header and at most one more beat are taken into the port's two-entry boundary
+buffer before ``rpt_tready`` falls. This holds the whole stream. The order in which complete
 reports of different users are resolved is free. Two reports of one user are
 resolved in stream order, and the later one replaces the earlier one's map.
 
 The configuration that serves a report is the user's committed configuration
-at the cycle its header beat is accepted. Later commits do not change a
-report that has been accepted.
+in the cycle in which its header is checked. The header is checked as it
+leaves the boundary buffer, at the earliest one cycle after it was taken from
+the stream, and for a held header once the user's buffer is free. Later
+commits do not change a report whose header has been checked.
 
 4 Precoder port
 ===============
@@ -303,7 +306,7 @@ Requests that meet on one resource have the outcomes below.
    Requests                                              Outcome
    ====================================================  ============================================
    Event sets a status bit as software clears it          The bit stays set
-   Commit while a header of that user is accepted         The report takes the committed copy as it was before the commit
+   Commit in the cycle a header of that user is checked   The report takes the committed copy as it was before the commit
    Staging write while a report of that user runs         No effect on the report
    Map read while the same map starts a rebuild           The read sees the state of the cycle it is checked in
    Report of a user whose buffer is busy                  Held at its header, stream stalls
