@@ -24,6 +24,6 @@ package bfr_pkg;
   typedef angle_t [25:0] tone_angles_t;
 
   // Cycles from a lane's load pulse to its out_valid pulse
-  localparam int LANE_LATENCY = 64;
+  localparam int LANE_LATENCY = 36;
 
 endpackage
