@@ -34,6 +34,17 @@ module bfr_col_rot
 
   `include "bfr_sin_table.svh"
 
+  // Quarter-wave table, built from the generated function at elaboration
+  typedef logic [10:0] quarter_t;
+
+  function automatic quarter_t [1024:0] quarter_table();
+    for (int p = 0; p <= 1024; p++) begin
+      quarter_table[p] = bfr_sin_quarter(11'(p));
+    end
+  endfunction
+
+  localparam quarter_t [1024:0] QUARTER = quarter_table();
+
   typedef logic signed [23:0] product_t;
   typedef logic signed [25:0] sum_t;
 
@@ -190,7 +201,7 @@ module bfr_col_rot
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       if (slot_q[j]) begin
-        coefficient[j] <= {negative_q, bfr_sin_quarter(address_q)};
+        coefficient[j] <= {negative_q, QUARTER[address_q]};
       end
     end
   end
