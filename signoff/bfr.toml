@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # bfr.toml  Sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
-include = "signoff/bfr.limits.toml"
+include = ["signoff/bfr.limits.toml", "signoff/bfr.bumps.toml"]
 design  = "design.json"
 
 [files]
