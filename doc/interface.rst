@@ -247,8 +247,8 @@ is decided by the cycle in which it is checked.
 
 Registers are 32 bits wide at word-aligned byte addresses and are reached
 through the APB3 slave. A transfer takes a number of wait states that
-depends on the ratio of the two clocks, typically two to three ``clk_apb``
-cycles. Reserved bits read 0 and ignore writes. A write to a read-only
+is fixed by the bridge at six ``clk_apb`` cycles from the setup phase to
+``apb_pready``. Reserved bits read 0 and ignore writes. A write to a read-only
 register has no effect and ends normally. A transfer to an address not listed
 below, or not aligned to a word, reads 0, has no effect and ends with
 ``apb_pslverr`` 1.
@@ -334,7 +334,11 @@ completes.
 While the APB side sees the core in reset, a pending transfer and every new
 one end with ``apb_pslverr`` 1 and have no effect. The APB side sees a core
 reset of any width, because the synchronizer that brings it in asserts
-asynchronously. After that it takes new transfers normally.
+asynchronously, and it sees it two to three ``clk_apb`` cycles late. A
+transfer whose setup phase starts within three ``clk_apb`` cycles after
+``rst_core_n`` rises therefore also ends with ``apb_pslverr`` 1. After that
+the APB side takes new transfers normally. A transfer takes six ``clk_apb``
+cycles from its setup phase to ``apb_pready``.
 
 6.2 APB reset alone
 -------------------

@@ -258,8 +258,17 @@ sees the core in reset it ends every transfer with ``apb_pslverr`` and drops
 its request, and afterwards it raises a new request only once the
 acknowledge is low. The core side's request synchronizer has no reset, and
 after a core reset the core acts on a request only once it has seen the
-request line low. A short core reset therefore can neither hang the bus nor
-replay an aborted write.
+request line low. The core side learns that the APB side has seen the reset
+from a flip-flop of the APB side, set when that side sees the core in reset
+with its request line down, which has no reset of its own and crosses back
+through a synchronizer. Only then does the core side arm. A short core reset
+therefore can neither hang the bus nor replay an aborted write.
+
+Two core resets about four ``clk_apb`` cycles apart can still let one write
+that ended with ``apb_pslverr`` take effect, because the second reset can
+fall while the first one's arming is still crossing back. A single reset of
+any width is covered by the bench's short-pulse runs. The case is listed as
+open in the README.
 
 5 Memories
 ==========
