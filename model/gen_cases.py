@@ -105,6 +105,21 @@ class Case:
         self.send(user, words)
         return words
 
+    def coded_report(self, user, ru_start, codebook, mode, tones):
+        bandwidth, grouping = model.MODE_FIELDS[mode]
+        ru_end = ru_start + len(tones) - 1
+        stream = 0
+        shift = 0
+        for codes in tones:
+            for code, width in zip(codes, model.code_widths(codebook)):
+                stream |= code << shift
+                shift += width
+        beats = model.payload_beats(ru_start, ru_end, codebook)
+        words = [header(ru_start, ru_end, codebook, bandwidth, grouping)]
+        words += [(stream >> (64 * index)) & (2 ** 64 - 1) for index in range(beats)]
+        self.send(user, words)
+        return words
+
     def send(self, user, words, last_at=None):
         last_at = len(words) - 1 if last_at is None else last_at
         for index, word in enumerate(words[: last_at + 1]):
@@ -187,6 +202,72 @@ CODEBOOK_VARIANTS = (
 )
 
 
+def rows_before_phase(indices):
+    """The matrix before the phase rotations by phi(r+1, 1), the last step on each row."""
+    matrix = [[(0, 0), (0, 0)] for _ in range(model.ROWS)]
+    matrix[0][0] = (1024, 0)
+    matrix[1][1] = (1024, 0)
+    for l in range(7, 1, -1):
+        model.givens(matrix, 1, l, indices[18 + l])
+    for r in range(1, 7):
+        model.phase(matrix, r, indices[13 + r])
+    for l in range(7, 0, -1):
+        model.givens(matrix, 0, l, indices[6 + l])
+    return matrix
+
+
+# The lanes pair rows 0, 2, 4 with rows 1, 3, 5, 6 in their two-row phase steps
+TIE_ROW_GROUPS = ((0, 2, 4), (1, 3, 5, 6))
+
+
+def tie_tones(generator, codebook, budget=40000):
+    """Tones in which the phase rotation by phi(r+1, 1) of an element of column 1 sums to -512.
+
+    rnd(-512) = -1 is the one tie whose result is the sign alone, and random tones meet it
+    about once in 20,000. Column 0 never meets it, because its rows are real before that step
+    and no table value is a power of two below 1024. A tone is kept when it covers a row group
+    and formula (re or im) not yet covered.
+    """
+    phi_bits = model.CODEBOOK_BITS[codebook][1]
+    widths = model.code_widths(codebook)
+    phi_table = []
+    for code in range(1 << phi_bits):
+        index = (2 * code + 1) << (9 - phi_bits)
+        phi_table.append((model.cos_q(4 * index), model.sin_q(4 * index)))
+
+    wanted = {(group, formula) for group in range(2) for formula in range(2)}
+    tones = []
+    for _ in range(budget):
+        if not wanted:
+            break
+        codes = [generator.getrandbits(width) for width in widths]
+        matrix = rows_before_phase(model.angle_indices(codebook, codes))
+
+        # Ties on offer, one row and phi code for each group and formula
+        offers = {}
+        for group, rows in enumerate(TIE_ROW_GROUPS):
+            for r in rows:
+                re, im = matrix[r][1]
+                for code, (c, s) in enumerate(phi_table):
+                    for formula, total in enumerate((c * re - s * im, s * re + c * im)):
+                        if total == -512:
+                            offers.setdefault((group, formula), (r, code))
+
+        # phi(r+1, 1) is code r of the tone
+        used_rows = set()
+        covered = set()
+        for key in sorted(wanted & offers.keys()):
+            r, code = offers[key]
+            if r not in used_rows:
+                codes[r] = code
+                used_rows.add(r)
+                covered.add(key)
+        if covered:
+            tones.append(codes)
+            wanted -= covered
+    return tones, wanted
+
+
 def codebooks():
     case = Case("codebooks", 3)
     case.note("User u has codebook u mod 4 and bandwidth mode u div 4 (0: 20 MHz Ng 4, 1: 80 MHz Ng 16).")
@@ -208,6 +289,19 @@ def codebooks():
         case.note(f"group {group}: " + " ".join(f"{variant[0]:<10}" for variant in chosen).rstrip())
     assert case.wrapped_reports > 0
     case.note(f"{case.wrapped_reports} reports accumulate a phase past 4096 and wrap.")
+
+    # Exact negative ties, each tone five times in a row so that every lane gets it
+    for user in range(model.USERS):
+        case.configure(user, user % 4, user // 4, [], commit=False)
+    case.write(COMMIT, 0xFF)
+    for user in range(model.USERS):
+        tones, missing = tie_tones(case.random, user % 4)
+        assert not missing, f"codebook {user % 4}: no tie found for {sorted(missing)}"
+        case.coded_report(user, 4 * user, user % 4, user // 4, [codes for codes in tones for _ in range(5)])
+    case.barrier(users=range(model.USERS), registers=[MAP_VALID, DONE_STATUS, ERR_STATUS])
+    case.note("ties: each user gets tones in which the phase rotation of a column 1 element by phi(r+1, 1) "
+              "sums to exactly -512 (rnd gives -1), in rows 0, 2, 4 and in rows 1, 3, 5, 6, for re and im. "
+              "Each tone comes five times in a row.")
     return case
 
 

@@ -521,7 +521,7 @@ module bfr_tb;
     apb_transfer(1'b1, addr, data, rdata, slverr, aborted);
     if (!address_mapped(addr) && !slverr)
       fail($sformatf("APB write of unmapped 0x%03h ended without pslverr", addr));
-    if (register_writable(addr) && slverr)
+    if (address_mapped(addr) && slverr)
       fail($sformatf("APB write of 0x%03h ended with pslverr", addr));
   endtask
 
@@ -1671,6 +1671,23 @@ module bfr_tb;
              pulse_errors, apb_longest);
     send_entry(random_below(library_size), 5, 0);
     barrier();
+
+    // Short core resets while tones pass the back end. Offsets 9 cycles apart step through the
+    // phases of the 8-cycle tone interval at four lanes. The report after each reset must
+    // resolve as if nothing had been cut.
+    for (int width = 1; width <= 2; width++)
+      for (int offset = 0; offset < 8; offset++) begin
+        apb_write(user_cfg_addr(6), 32'h7);
+        apb_write(ADDR_COMMIT, 32'h40);
+        send_raw_packet(6, make_header(0, 63, 4'h7), 209);
+        stream_flush();
+        repeat (40 + 9 * offset) @(posedge clk_core);
+        #(DRIVE_SKEW);
+        core_reset_pulse(width);
+        repeat (8) @(posedge clk_apb);
+        send_entry(random_below(library_size), 2, 0);
+        barrier();
+      end
   endtask
 
   task automatic test_apb_reset();
@@ -1744,13 +1761,62 @@ module bfr_tb;
     if (slverr || aborted)
       fail("first APB write after an APB reset failed");
     barrier();
+
+    // Scan capture with scan_en 0, in which each synchronizer passes its reset port straight through
+    @(posedge clk_apb);
+    #(1.2);
+    scan_mode = 1'b1;
+    apb_expect(ADDR_ID, {ID_CODE, 12'h000, 4'(lanes)}, "ID in scan mode");
+    send_entry(random_below(library_size), 3, 0);
+    barrier();
+    if (apb_irq !== 1'b1)
+      fail("apb_irq low in scan mode with an enabled done bit");
+
+    @(posedge clk_apb);
+    #(1.1);
+    rst_apb_n = 1'b0;
+    repeat (2) begin
+      @(posedge clk_apb);
+      #(0.1);
+      if (apb_irq !== 1'b0 || apb_pready !== 1'b0)
+        fail("APB reset in scan mode left apb_irq or apb_pready high");
+    end
+    fork
+      rst_apb_n = 1'b1;
+      apb_transfer_now(1'b0, ADDR_IRQ_ENABLE, '0, data, slverr, aborted);
+    join
+    if (slverr || aborted || data !== 32'h0000_FF00)
+      fail($sformatf("first APB read after an APB reset in scan mode: 0x%08h pslverr %0d", data, slverr));
+    repeat (8) @(posedge clk_apb);
+    if (apb_irq !== 1'b1)
+      fail("apb_irq did not return after an APB reset in scan mode");
+
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    core_reset_assert();
+    #(0.1);
+    if (rpt_tready !== 1'b0 || pcd_req_ready !== 1'b0)
+      fail("rpt_tready or pcd_req_ready high during a core reset in scan mode");
+    apb_transfer(1'b0, ADDR_ID, '0, data, slverr, aborted);
+    if (!slverr)
+      fail("APB read during a core reset in scan mode ended without pslverr");
+    core_reset_release();
+    repeat (8) @(posedge clk_apb);
+    apb_expect(ADDR_MAP_VALID, 32'h0, "MAP_VALID after a core reset in scan mode");
+    send_entry(random_below(library_size), 3, 0);
+    barrier();
+    @(posedge clk_apb);
+    #(1.2);
+    scan_mode = 1'b0;
+    apb_expect(ADDR_MAP_VALID, 32'h0000_0008, "MAP_VALID after scan mode");
   endtask
 
   task automatic test_registers();
     logic [31:0] data;
-    logic [11:0] unmapped [12];
+    logic [11:0] far [8];
     logic [11:0] addr;
     int entry;
+    int count;
     poll_mode = POLL_SWEEP;
 
     // Reset values
@@ -1758,16 +1824,6 @@ module bfr_tb;
       addr = 12'(4 * index);
       if (address_mapped(addr))
         apb_expect(addr, shadow_read(addr), "reset value");
-    end
-
-    // Unmapped addresses
-    unmapped = '{12'h004, 12'h01C, 12'h020, 12'h0FC, 12'h180, 12'h1FC, 12'h20C, 12'h27C,
-                 12'h280, 12'h300, 12'h800, 12'hFFC};
-    foreach (unmapped[index]) begin
-      apb_read(unmapped[index], data);
-      if (data !== 32'h0)
-        fail($sformatf("unmapped 0x%03h reads 0x%08h", unmapped[index], data));
-      apb_write(unmapped[index], 32'hFFFF_FFFF);
     end
 
     // Staging, committed copies and COMMIT
@@ -1778,6 +1834,29 @@ module bfr_tb;
     end
     apb_write(ADDR_COMMIT, 32'h0000_0020);
     apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+
+    // Every byte address up to 0x2FF and some beyond: unlisted or unaligned ones read 0 with
+    // pslverr, and writes to them or to read-only registers change nothing
+    count = 0;
+    for (int index = 0; index < 12'h300; index++) begin
+      addr = 12'(index);
+      if (!address_mapped(addr)) begin
+        apb_read(addr, data);
+        if (data !== 32'h0)
+          fail($sformatf("unmapped 0x%03h reads 0x%08h", addr, data));
+        apb_write(addr, 32'h5A5A_5A5A);
+        count++;
+      end else if (!register_writable(addr))
+        apb_write(addr, 32'h5A5A_5A5A);
+    end
+    far = '{12'h300, 12'h310, 12'h500, 12'h800, 12'h90C, 12'hA04, 12'hFFC, 12'hFFF};
+    foreach (far[index]) begin
+      apb_read(far[index], data);
+      if (data !== 32'h0)
+        fail($sformatf("unmapped 0x%03h reads 0x%08h", far[index], data));
+      apb_write(far[index], 32'h5A5A_5A5A);
+    end
+    $display("registers: %0d unmapped addresses below 0x300 read and written", count);
     for (int index = 0; index < 1024; index++) begin
       addr = 12'(4 * index);
       if (address_mapped(addr))
