@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, layout, hand-off views and sign-off of bfr
+# ----------------------------------------------------------------------------
+
+FLOW_BUILD ?= $(CURDIR)/build/flow
+LANES      ?= 4
+PYTHON     ?= python3
+export FLOW_BUILD LANES
+
+include tools/tools.mk
+
+RTL_FILES := rtl/bfr_pkg.sv $(filter-out rtl/bfr_pkg.sv,$(sort $(wildcard rtl/bfr*.sv)))
+RTL_DEPS  := $(RTL_FILES) $(wildcard rtl/*.svh)
+SDC_FILES := constraints/bfr_func.sdc constraints/bfr_shift.sdc
+B         := $(FLOW_BUILD)
+
+.PHONY: all cases synth floorplan place cts route final views check-floorplan \
+        check-floorplan-fails signoff model equivalence clean FORCE
+
+all: final
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the content of its inputs changes, so a stage
+# reruns on real edits and not on a touched file
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(B)/synth.sig: FORCE
+	$(call stamp,$(RTL_DEPS) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+
+$(B)/synth/bfr.v: $(B)/synth.sig
+	@mkdir -p $(B)/synth
+	$(SYNTH) $(B)/synth constraints/bfr_func.sdc $(RTL_FILES) > $(B)/synth/synth.log 2>&1
+
+synth: $(B)/synth/bfr.v
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage reads the checkpoint of the one before it
+STAGES := floorplan macros pins pdn scan_swap place scan_stitch detail_place cts route eco recover
+FLOW_COMMON := flow/settings.tcl $(SDC_FILES) tools/tools.mk
+
+define layout_stage
+$(B)/$(1).sig: $(2) FORCE
+	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(2))
+
+$(B)/$(1).odb: $(B)/$(1).sig
+	$$(PNR) flow/$(1).tcl > $(B)/$(1).log 2>&1 || (tail -20 $(B)/$(1).log; false)
+endef
+
+$(eval $(call layout_stage,floorplan,$(B)/synth/bfr.v))
+$(eval $(call layout_stage,macros,$(B)/floorplan.odb))
+$(eval $(call layout_stage,pins,$(B)/macros.odb))
+$(eval $(call layout_stage,pdn,$(B)/pins.odb))
+$(eval $(call layout_stage,scan_swap,$(B)/pdn.odb))
+$(eval $(call layout_stage,place,$(B)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(B)/place.odb))
+$(eval $(call layout_stage,detail_place,$(B)/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(B)/detail_place.odb))
+$(eval $(call layout_stage,route,$(B)/cts.odb))
+$(eval $(call layout_stage,eco,$(B)/route.odb))
+$(eval $(call layout_stage,recover,$(B)/eco.odb))
+
+floorplan: $(B)/pdn.odb
+place: $(B)/detail_place.odb
+cts: $(B)/cts.odb
+route: $(B)/route.odb
+
+# ----------------------------------------------------------------------------
+# Final database and hand-off views
+# ----------------------------------------------------------------------------
+$(B)/final.sig: $(B)/recover.odb FORCE
+	$(call stamp,flow/final.tcl flow/views.tcl $(FLOW_COMMON) $(B)/recover.odb)
+
+$(B)/final/bfr.def: $(B)/final.sig
+	$(PNR) flow/final.tcl > $(B)/final.log 2>&1 || (tail -20 $(B)/final.log; false)
+
+$(B)/final/bfr.gds: $(B)/final/bfr.def scripts/def_to_gds.py
+	$(PYTHON) scripts/def_to_gds.py $(B)/final/bfr.def $@ > $(B)/gds.log 2>&1 || (tail -20 $(B)/gds.log; false)
+
+$(B)/final/bfr_%.lib: $(B)/final/bfr.def flow/views.tcl
+	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(B)/views_$*.log 2>&1 || (tail -20 $(B)/views_$*.log; false)
+
+final: $(B)/final/bfr.def $(B)/final/bfr.gds
+
+views: final $(B)/final/bfr_ss.lib $(B)/final/bfr_ff.lib
+	cp $(SDC_FILES) $(B)/final/
+
+# ----------------------------------------------------------------------------
+# Checks and sign-off
+# ----------------------------------------------------------------------------
+check-floorplan: $(B)/detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py $(B)/detail_place.def
+
+# The check must fail, on the macro orientation, for a copy of the placed DEF
+# with one SRAM turned to R180
+check-floorplan-fails: $(B)/detail_place.odb
+	sed -E '0,/fakeram_256x64 \+ (FIRM|FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) (N|FN)/s//fakeram_256x64 + \1 ( \2 \3 ) S/' \
+	  $(B)/detail_place.def > $(B)/broken.def
+	! $(PYTHON) scripts/check_floorplan.py $(B)/broken.def > $(B)/broken.txt
+	grep '^FAIL macro orientation' $(B)/broken.txt
+
+signoff: views
+	signoff run signoff/bfr.toml
+
+equivalence: $(B)/final/bfr.def
+	$(call run_equivalence,$(B)/final/bfr.v)
+
+# No protocol model: the block's crossings are synchronizers and a handshake
+model:
+	@echo "no protocol model in this design"
+
+clean:
+	rm -rf $(B)
+
+FORCE:

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# pins.tcl  Port placement by interface and edge
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] settings.tcl]
+open_stage macros
+
+proc port_names {pattern} {
+  lmap port [get_ports $pattern] { get_full_name $port }
+}
+
+proc span {range} {
+  join $range -
+}
+
+# ----------------------------------------------------------------------------
+# Edges
+# ----------------------------------------------------------------------------
+# Report stream on the west edge, level with the ingress
+set_io_pin_constraint -region left:[span $rpt_span] -pin_names [port_names rpt_*]
+
+# Precoder port on the east edge, below the keep-out
+set_io_pin_constraint -region right:[span $pcd_span] -pin_names [port_names pcd_*]
+
+# APB, resets and the APB clock in the southwest, scan along the south edge
+set_io_pin_constraint -region bottom:[span $apb_span] \
+  -pin_names [concat [port_names apb_*] [port_names rst_*] [port_names clk_apb]]
+set_io_pin_constraint -region bottom:[span $scan_span] -pin_names [port_names scan_*]
+
+# ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+# The core clock enters at the middle of the south edge, below the lanes, so
+# that the tree's root lies central; x is an M5 track (pitch 0.048, offset 0.012)
+set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0] -force_to_die_boundary
+
+place_pins -hor_layers $west_layers -ver_layers $south_layers -min_distance 2 -min_distance_in_tracks
+
+save_stage pins
