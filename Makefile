@@ -44,7 +44,8 @@ $(B)/synth.sig: FORCE
 
 $(B)/synth/bfr.v: $(B)/synth.sig
 	@mkdir -p $(B)/synth
-	$(SYNTH) $(B)/synth constraints/bfr_func.sdc $(RTL_FILES) > $(B)/synth/synth.log 2>&1
+	$(SYNTH) $(B)/synth constraints/bfr_func.sdc $(RTL_FILES) > $(B)/synth/synth.log 2>&1 \
+	  || (tail -20 $(B)/synth/synth.log; false)
 
 synth: $(B)/synth/bfr.v
 
@@ -52,7 +53,6 @@ synth: $(B)/synth/bfr.v
 # Layout stages
 # ----------------------------------------------------------------------------
 # Each stage reads the checkpoint of the one before it
-STAGES := floorplan macros pins pdn scan_swap place scan_stitch detail_place cts route eco recover
 FLOW_COMMON := flow/settings.tcl $(SDC_FILES) tools/tools.mk
 
 define layout_stage

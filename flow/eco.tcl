@@ -14,20 +14,27 @@ set before_hold  [sta::worst_slack -min]
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
-# Resized and added cells move; the rest is locked in place
 set block [ord::get_db_block]
-set locked {}
+set before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set before $inst [[$inst getMaster] getName]
 }
 
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
+
+# Cells that repair left alone are locked, so that only new and resized cells
+# move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName] && \
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -32,21 +32,32 @@ proc slower_master {master_name} {
   [ord::get_db] findMaster $stem[expr {$vt eq "SL" ? "L" : "R"}]
 }
 
-# Clock tree cells keep their Vt, so that skew and the port references stay
-proc drives_clock {inst} {
+# Cells on the clock tree or at its leaves keep their Vt, since a new pin load
+# or delay there moves skew and the port references
+proc on_clock {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       return 1
     }
   }
   return 0
 }
 
+# The worst slack at the cell's outputs and at the drivers of its inputs: a
+# slower input pin loads the net it hangs on
 proc cell_slack {cell} {
   set worst 1e30
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "output"} {
+      set drivers [list $pin]
+    } else {
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $drivers {
+      set slack [get_property $driver slack_max]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
   }
   return $worst
 }
@@ -58,12 +69,13 @@ proc cell_slack {cell} {
 # Vt, times the design again, and takes back the swaps that now sit on a path
 # under the margin; a cell taken back stays as it is
 set frozen {}
+set start_wns [sta::worst_slack -max]
 foreach threshold $recover_thresholds {
   set swapped {}
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     set master_name [[$inst getMaster] getName]
-    if {[dict exists $frozen $inst] || [vt_of $master_name] eq "" || [drives_clock $inst]} continue
+    if {[dict exists $frozen $inst] || [vt_of $master_name] eq "" || [on_clock $inst]} continue
     set slower [slower_master $master_name]
     if {$slower eq "" || $slower eq "NULL"} continue
     if {[cell_slack $cell] < $threshold} continue
@@ -80,10 +92,21 @@ foreach threshold $recover_thresholds {
       incr undone
     }
   }
+  # A round that leaves the worst slack below where it started is taken back
+  # whole, and recovery ends there
+  set wns [sta::worst_slack -max]
+  if {$wns < min(0.0, $start_wns)} {
+    foreach entry $swapped {
+      lassign $entry cell inst master
+      $inst swapMaster $master
+    }
+    puts [format "recover above %.0f ps: taken back whole, wns %.1f against %.1f" $threshold $wns $start_wns]
+    break
+  }
   set mix [vt_mix]
   puts [format "recover above %.0f ps: %d swapped, %d taken back, RVT %.1f%% LVT %.1f%% SLVT %.1f%%, wns %.1f" \
     $threshold [llength $swapped] $undone [expr {100 * [dict get $mix R]}] [expr {100 * [dict get $mix L]}] \
-    [expr {100 * [dict get $mix SL]}] [sta::worst_slack -max]]
+    [expr {100 * [dict get $mix SL]}] $wns]
 }
 
 set mix [vt_mix]

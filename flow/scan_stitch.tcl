@@ -67,9 +67,14 @@ foreach inst [$block getInsts] {
   lappend flops $inst
 }
 
-# First stages of synchronizers: a flip-flop fed straight from another domain
+# First stages of synchronizers: the first flip-flop of a synchronizer module,
+# or one fed straight from another domain
 set first_stages {}
 foreach inst $flops {
+  if {[string match *_sync.meta* [$inst getName]]} {
+    lappend first_stages $inst
+    continue
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {

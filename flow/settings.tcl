@@ -126,7 +126,7 @@ set sram_lead_min       20
 set sram_lead_max       50
 # Asked of the tree builder: it lands near this at SS and some 30 ps less at
 # FF, the corner where the SRAM inputs' hold binds and the window is judged
-set sram_lead_request   62
+set sram_lead_request   68
 set apb_delay_cell      BUFx2_ASAP7_75t_R
 set apb_delay_limit     40
 set apb_balance_margin  15

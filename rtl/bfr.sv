@@ -4,7 +4,7 @@
 module bfr
   import bfr_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic          clk_core,
   input  logic          clk_apb,

@@ -373,16 +373,18 @@ def main():
                 found.append(("flop", inst))
             elif master.startswith("DLL") and pin == "D":
                 found.append(("latch", inst))
-            elif re.match(r"^(BUF|HB|INV)", master) and pin == "A" and depth < 8:
+            elif re.match(r"^(BUF|HB|INV|CKINV|CKBUF)", master) and pin == "A" and depth < 64:
                 found += successors(pin_net.get((inst, "Y")), depth + 1)
         return found
 
     lengths = []
     broken = []
+    last_stages = []
     for chain in range(int(number(settings, "scan_chains"))):
         net = pin_net.get(("PIN", "scan_in[%d]" % chain))
         length = 0
         ended = False
+        last = None
         for _ in range(1000000):
             steps = successors(net) if net else []
             if len(steps) != 1:
@@ -391,16 +393,22 @@ def main():
             if kind == "port":
                 ended = name == "scan_out[%d]" % chain
                 break
-            length += kind == "flop"
+            if kind == "flop":
+                length += 1
+                last = name
             net = pin_net.get((name, "QN" if kind == "flop" else "Q"))
         lengths.append(length)
         if not ended:
             broken.append(chain)
+        if last and re.search(r"_sync\.meta", last):
+            last_stages.append(last)
     report.result(not broken and lengths and min(lengths) > 0, "scan chains",
                   "%d chains traced, %d broken %s" % (len(lengths) - len(broken), len(broken), broken[:4]))
     spread = max(lengths) - min(lengths) if lengths else 0
     report.result(not broken and spread <= 1, "scan balance",
                   "lengths %d to %d" % (min(lengths), max(lengths)) if lengths else "none")
+    report.result(not last_stages, "scan chain ends", "%d chains end on a synchronizer's first stage %s" %
+                  (len(last_stages), last_stages[:2]))
     scan_flops = sum(1 for master in masters.values() if master.startswith("SDFH"))
     report.result(sum(lengths) == scan_flops, "scan coverage", "%d of %d scan flip-flops in chains" % (sum(lengths), scan_flops))
 

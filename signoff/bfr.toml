@@ -4,10 +4,13 @@
 include = ["signoff/bfr.limits.toml", "signoff/bfr.bumps.toml"]
 design  = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/bfr.v"
-def   = "build/flow/final/bfr.def"
-gds   = "build/flow/final/bfr.gds"
+synth = "$flow/synth/bfr.v"
+def   = "$flow/final/bfr.def"
+gds   = "$flow/final/bfr.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -30,3 +33,15 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ----------------------------------------------------------------------------
+# The specification budgets the scan ports only in shift. In the functional
+# mode they carry no data, and are held to the report stream's budget so that
+# their paths stay timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.310]
+output_ns = [0.0, 0.310]
