@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 
 FLOW_BUILD ?= $(CURDIR)/build/flow
-LANES      ?= 4
+LANES      ?= 2
 PYTHON     ?= python3
 export FLOW_BUILD LANES
 
 include tools/tools.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 RTL_FILES := rtl/bfr_pkg.sv $(filter-out rtl/bfr_pkg.sv,$(sort $(wildcard rtl/bfr*.sv)))
 RTL_DEPS  := $(RTL_FILES) $(wildcard rtl/*.svh)
@@ -15,7 +17,8 @@ SDC_FILES := constraints/bfr_func.sdc constraints/bfr_shift.sdc
 B         := $(FLOW_BUILD)
 
 .PHONY: all cases synth floorplan place cts route final views check-floorplan \
-        check-floorplan-fails signoff model equivalence clean FORCE
+        check-floorplan-fails signoff model equivalence clean FORCE route-gate early \
+        function model-test cases-check proof image ci
 
 all: final
 
@@ -116,7 +119,42 @@ check-floorplan-fails: $(B)/detail_place.odb
 	grep '^FAIL macro orientation' $(B)/broken.txt
 
 signoff: views
-	signoff run signoff/bfr.toml
+	$(MAKE) checks
+	signoff run signoff/bfr.toml -D flow=$(patsubst $(CURDIR)/%,%,$(B))
+
+# ----------------------------------------------------------------------------
+# Integration gates
+# ----------------------------------------------------------------------------
+# A constraint that matches nothing shows as a warning of the timer in the log
+route-gate: $(B)/route.odb
+	$(PNR) scripts/route_gate.tcl > $(B)/route_gate.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN|ROUTE)' $(B)/route_gate.log; \
+	if grep -E 'STA-[0-9]+.*(not found|matches no|no such)' $(B)/route_gate.log; then \
+	  echo "FAIL constraints: an SDC line matches nothing"; exit 1; fi; \
+	test $$status -eq 0
+
+early: $(B)/detail_place.odb
+	signoff run signoff/bfr.toml -D flow=$(patsubst $(CURDIR)/%,%,$(B)) --early $(B)/detail_place.def --out build/signoff/early
+
+function:
+	signoff run signoff/bfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+model-test:
+	cd model && $(PYTHON) -m unittest -q test_model
+
+cases-check: cases
+	git diff --exit-code --stat tests/cases
+
+proof:
+	cd formal && sby -f bfr_phase_acc.sby prove
+	bash formal/check_faults.sh $(CURDIR)/build/formal_faults
+
+image: $(B)/final/bfr.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/final/bfr.def LAYOUT_PNG=$(CURDIR)/doc/layout.png \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(B)/image.log 2>&1
+
+# The test command of the README
+ci: model-test cases-check proof function route-gate early check-floorplan check-floorplan-fails equivalence
 
 equivalence: $(B)/final/bfr.def
 	$(call run_equivalence,$(B)/final/bfr.v)
