@@ -93,12 +93,13 @@ for LANES = 5.
 2.4 Throughput
 --------------
 
-With LANES = 4, a 64-tone report takes 16 slots of 32 cycles, or 512 cycles,
-plus the pipeline fill, which overlaps the next report. The largest report is
-209 beats, so the ingress and the unpacker, at one word per cycle, are not
+A 64-tone report takes 64 / LANES slots of 32 cycles, plus the pipeline
+fill, which overlaps the next report. The block is built with LANES = 2 (see
+section 12), so a report takes 1,024 cycles, or 0.71 us. The largest report
+is 209 beats, so the ingress and the unpacker, at one word per cycle, are not
 the limit. The bench's workload run measures the mean interval between map
 completions and the lane count, and the limit is 34 cycles per tone per lane,
-which is 544 cycles per report at four lanes.
+which is 1,088 cycles per report at two lanes.
 
 3 Number formats and order of operations
 ========================================
@@ -189,8 +190,11 @@ round(65536 atan(2^-i) / (2 pi)) are 8192, 4836, 2555, 1297, 651, 326, 163,
 81, 41, 20, 10, 5, 3 and 1. The phase is theta = ((z + 8) >> 4) mod 4096. The
 inner product is reduced in carry-save form ahead of one carry-propagate
 adder, after *Carry-Save and Multi-Operand Addition*, section on multi-operand
-reduction trees. The redundant form of *High-Radix Redundant CORDIC* was not
-needed at this rate, because the iterations are pipelined two to a stage.
+reduction trees. Every direction is taken from the exact sign of Y, so the
+carry-save forms of *High-Radix Redundant CORDIC*, section 3, do not apply.
+The fold and the first iteration share one step, and each later unit runs two
+iterations on consecutive cycles, which the rate of one column every two
+cycles allows.
 
 3.6 Reference model
 -------------------
@@ -438,8 +442,8 @@ TT for the recovered database, which is the one signed off.
 =======
 
 ``LANES`` is set between 2 and 5 from the first synthesis so that the placed
-count comes nearest 80,000 cells. The plan's estimate at four lanes is
-listed below.
+count comes nearest 80,000 cells. The plan's estimate at four lanes and the
+first synthesis are listed below.
 
 .. table:: Size estimate
 
@@ -457,6 +461,15 @@ listed below.
    Total                                            84,500   20,900
    ===============================================  =======  ===========
 
+The first synthesis gave 108,318 cells at four lanes and 76,298 at two. The
+back end came out at twice its estimate, because the edge estimator and the
+rotator each hold 16 multipliers of about 380 cells at this clock and the
+tone FIFO's flip-flops all have load enables. A lane adds about 16,000 cells
+to the flat count, and placement adds about 16% to the synthesized count, so
+two lanes give about 89,000 placed cells, three 107,000 and four 126,000.
+``LANES`` is therefore 2. The throughput limit is per lane, so it holds, and
+the back end stays sized for five lanes. Runs record 01 has the counts by
+unit.
 13 Departures from the plan
 ===========================
 
