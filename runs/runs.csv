@@ -1,0 +1,10 @@
+run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+01,22f5851,4,synthesis,-9,,,,,31751.7,108318,layout estimate of the synthesis tool
+01,22f5851,2,synthesis,-51,,,,,27602.1,76298,layout estimate of the synthesis tool
+02,ac74ab7,4,detail_place,22.3,0.0,2.9,,,17455,125653,flow timing at SS with scan flip-flops and 5% OCV
+02,ac74ab7,4,route,-0.4,-0.4,11.8,0,0,,252069,router violations; cells include fill and taps
+02,ac74ab7,4,final,0.0,0.0,12.0,0,0,,254760,after ECO and Vt recovery; flow's extracted timing
+03,22f5851,2,detail_place,17.7,0.0,3.4,,,,92307,flow timing
+03,22f5851,2,route,-29.3,-2898.7,11.8,0,0,,214643,flow timing before ECO
+03,22f5851,2,final,-22.3,-1793.9,9.5,0,0,,214643,flow timing after ECO and recovery
+03,22f5851,2,signoff,-19.9,,8.7,0,184,13239,89268,whole sign-off run; drc 180 M4.S.2 and 4 V0.M1.AUX.3
