@@ -14,16 +14,16 @@ count was set to two by run 01.
 2 Failing paths and fixes
 =========================
 
-The first global placement missed by 153 ps, and the worst paths ran through
-the edge estimator's first CORDIC stage, which then held the half-plane fold
-and the first iteration as two adders in series. The RTL folded both into one
-three-input sum, and placement came to -48 ps, with detailed placement and
-its repair at +12 ps. The clock tree stage first read -92 ps of setup and
--256 ps of hold, because the SRAM clock pins had been taken off the tree and
-hung back on it after, which spread their arrival from -290 to +120 ps about
-the flip-flops' mean. Leaving the SRAM pins on the tree, with a requested
-lead built as skew, put them 25 to 39 ps ahead at FF, and the stage came to
-+1.0 ps of setup and +10 ps of hold.
+The first global placement missed by 153 ps. The worst paths ran from
+``u_edge.issue`` to ``u_edge.real_imag``, an inner product held in one stage,
+which synthesis alone estimated 87 ps short. The RTL split it, and placement
+came to -48 ps, with detailed placement and its repair at +12 ps. The clock
+tree stage then read -92 ps of setup and -256 ps of hold, because the SRAM
+clock pins had been taken off the tree and hung back on it after, which
+spread their arrival from -290 to +120 ps about the flip-flops' mean. Leaving
+the SRAM pins on the tree, with a requested lead built as skew, put them 20
+to 36 ps ahead at FF, and the stage came to +1.0 ps of setup and +10 ps of
+hold.
 
 Routing then read -4.9 ps at SS, on the rotator's products
 (``u_rot.cos_re``). Repair inside the incremental global route brought the
