@@ -45,6 +45,7 @@ module bfr_col_rot
 
   localparam quarter_t [1024:0] QUARTER = quarter_table();
 
+  typedef logic signed [17:0] half_t;
   typedef logic signed [23:0] product_t;
   typedef logic signed [25:0] sum_t;
 
@@ -81,6 +82,11 @@ module bfr_col_rot
   elem_t       load_cos;
   elem_t       load_sin;
 
+  logic        half_valid;
+  logic [1:0]  half_group;
+  tone_tag_t   half_tag;
+  half_t       half_low [4][4];
+  half_t       half_high [4][4];
   logic        product_valid;
   logic [1:0]  product_group;
   tone_tag_t   product_tag;
@@ -226,22 +232,45 @@ module bfr_col_rot
   end
 
   // ==========================================================================
-  // Products, 16 multipliers
+  // Products, 16 multipliers in two stages
   // ==========================================================================
+  // A whole 12 x 12 product missed the clock at SS by 20 ps after routing, so
+  // each element is split into a signed upper and an unsigned lower six bits.
+  // The half products are registered, then shifted and added.
+  // Products per element: 0 cos re, 1 sin im, 2 cos im, 3 sin re
   always_ff @(posedge clk) begin
     elem_t re;
     elem_t im;
+    elem_t operand [4];
+    elem_t factor [4];
 
     for (int k = 0; k < 4; k++) begin
       re = load_data[24*k +: 12];
       im = load_data[24*k + 12 +: 12];
-      cos_re[k] <= load_cos * re;
-      sin_im[k] <= load_sin * im;
-      cos_im[k] <= load_cos * im;
-      sin_re[k] <= load_sin * re;
+      operand = '{re, im, im, re};
+      factor  = '{load_cos, load_sin, load_cos, load_sin};
+      for (int p = 0; p < 4; p++) begin
+        half_low[k][p]  <= half_t'(factor[p]) * half_t'({1'b0, operand[p][5:0]});
+        half_high[k][p] <= half_t'(factor[p]) * half_t'($signed(operand[p][11:6]));
+      end
     end
-    product_group <= load_group;
-    product_tag   <= load_tag;
+    half_group <= load_group;
+    half_tag   <= load_tag;
+  end
+
+  function automatic product_t join_halves(input half_t high, input half_t low);
+    return (product_t'(high) <<< 6) + product_t'(low);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      cos_re[k] <= join_halves(half_high[k][0], half_low[k][0]);
+      sin_im[k] <= join_halves(half_high[k][1], half_low[k][1]);
+      cos_im[k] <= join_halves(half_high[k][2], half_low[k][2]);
+      sin_re[k] <= join_halves(half_high[k][3], half_low[k][3]);
+    end
+    product_group <= half_group;
+    product_tag   <= half_tag;
   end
 
   // ==========================================================================
@@ -280,12 +309,14 @@ module bfr_col_rot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_valid    <= 1'b0;
+      half_valid    <= 1'b0;
       product_valid <= 1'b0;
       sum_valid     <= 1'b0;
       out_valid     <= 1'b0;
     end else begin
       load_valid    <= |step[8:5];
-      product_valid <= load_valid;
+      half_valid    <= load_valid;
+      product_valid <= half_valid;
       sum_valid     <= product_valid;
       out_valid     <= sum_valid;
     end
