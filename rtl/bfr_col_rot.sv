@@ -85,8 +85,14 @@ module bfr_col_rot
   logic        half_valid;
   logic [1:0]  half_group;
   tone_tag_t   half_tag;
-  half_t       half_low [4][4];
-  half_t       half_high [4][4];
+  half_t       cos_re_low [4];
+  half_t       cos_re_high [4];
+  half_t       sin_im_low [4];
+  half_t       sin_im_high [4];
+  half_t       cos_im_low [4];
+  half_t       cos_im_high [4];
+  half_t       sin_re_low [4];
+  half_t       sin_re_high [4];
   logic        product_valid;
   logic [1:0]  product_group;
   tone_tag_t   product_tag;
@@ -237,22 +243,29 @@ module bfr_col_rot
   // A whole 12 x 12 product missed the clock at SS by 20 ps after routing, so
   // each element is split into a signed upper and an unsigned lower six bits.
   // The half products are registered, then shifted and added.
-  // Products per element: 0 cos re, 1 sin im, 2 cos im, 3 sin re
+  function automatic half_t low_product(input elem_t factor, input elem_t operand);
+    return half_t'(factor) * half_t'({1'b0, operand[5:0]});
+  endfunction
+
+  function automatic half_t high_product(input elem_t factor, input elem_t operand);
+    return half_t'(factor) * half_t'($signed(operand[11:6]));
+  endfunction
+
   always_ff @(posedge clk) begin
     elem_t re;
     elem_t im;
-    elem_t operand [4];
-    elem_t factor [4];
 
     for (int k = 0; k < 4; k++) begin
       re = load_data[24*k +: 12];
       im = load_data[24*k + 12 +: 12];
-      operand = '{re, im, im, re};
-      factor  = '{load_cos, load_sin, load_cos, load_sin};
-      for (int p = 0; p < 4; p++) begin
-        half_low[k][p]  <= half_t'(factor[p]) * half_t'({1'b0, operand[p][5:0]});
-        half_high[k][p] <= half_t'(factor[p]) * half_t'($signed(operand[p][11:6]));
-      end
+      cos_re_low[k]  <= low_product(load_cos, re);
+      cos_re_high[k] <= high_product(load_cos, re);
+      sin_im_low[k]  <= low_product(load_sin, im);
+      sin_im_high[k] <= high_product(load_sin, im);
+      cos_im_low[k]  <= low_product(load_cos, im);
+      cos_im_high[k] <= high_product(load_cos, im);
+      sin_re_low[k]  <= low_product(load_sin, re);
+      sin_re_high[k] <= high_product(load_sin, re);
     end
     half_group <= load_group;
     half_tag   <= load_tag;
@@ -264,10 +277,10 @@ module bfr_col_rot
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      cos_re[k] <= join_halves(half_high[k][0], half_low[k][0]);
-      sin_im[k] <= join_halves(half_high[k][1], half_low[k][1]);
-      cos_im[k] <= join_halves(half_high[k][2], half_low[k][2]);
-      sin_re[k] <= join_halves(half_high[k][3], half_low[k][3]);
+      cos_re[k] <= join_halves(cos_re_high[k], cos_re_low[k]);
+      sin_im[k] <= join_halves(sin_im_high[k], sin_im_low[k]);
+      cos_im[k] <= join_halves(cos_im_high[k], cos_im_low[k]);
+      sin_re[k] <= join_halves(sin_re_high[k], sin_re_low[k]);
     end
     product_group <= half_group;
     product_tag   <= half_tag;
