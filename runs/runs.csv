@@ -8,3 +8,6 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 03,22f5851,2,route,-29.3,-2898.7,11.8,0,0,,214643,flow timing before ECO
 03,22f5851,2,final,-22.3,-1793.9,9.5,0,0,,214643,flow timing after ECO and recovery
 03,22f5851,2,signoff,-19.9,,8.7,0,184,13239,89268,whole sign-off run; drc 180 M4.S.2 and 4 V0.M1.AUX.3
+04,4542a09,2,detail_place,19.8,0.0,4.7,,,,93460,flow timing
+04,4542a09,2,final,10.3,0.0,12.0,0,0,,207144,flow timing after ECO and recovery
+04,4542a09,2,signoff,14.7,0.0,11.6,0,246,13693,90507,whole sign-off run; drc 246 M4.S.2
