@@ -34,16 +34,19 @@ module bfr_col_rot
 
   `include "bfr_sin_table.svh"
 
-  // Quarter-wave table, built from the generated function at elaboration
+  // Quarter-wave table, built from the generated function at elaboration.
+  // Offset 1024 is the only one with bit 10 set and reads Q(1024) directly,
+  // so the table holds 1024 entries and no read falls outside it.
   typedef logic [10:0] quarter_t;
 
-  function automatic quarter_t [1024:0] quarter_table();
-    for (int p = 0; p <= 1024; p++) begin
+  function automatic quarter_t [1023:0] quarter_table();
+    for (int p = 0; p < 1024; p++) begin
       quarter_table[p] = bfr_sin_quarter(11'(p));
     end
   endfunction
 
-  localparam quarter_t [1024:0] QUARTER = quarter_table();
+  localparam quarter_t [1023:0] QUARTER = quarter_table();
+  localparam quarter_t          QUARTER_END = bfr_sin_quarter(11'd1024);
 
   typedef logic signed [17:0] half_t;
   typedef logic signed [23:0] product_t;
@@ -213,7 +216,7 @@ module bfr_col_rot
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       if (slot_q[j]) begin
-        coefficient[j] <= {negative_q, QUARTER[address_q]};
+        coefficient[j] <= {negative_q, address_q[10] ? QUARTER_END : QUARTER[address_q[9:0]]};
       end
     end
   end
