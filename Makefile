@@ -18,7 +18,7 @@ B         := $(FLOW_BUILD)
 
 .PHONY: all cases synth floorplan place cts route final views check-floorplan \
         check-floorplan-fails signoff model equivalence clean FORCE route-gate early \
-        function model-test cases-check proof image ci
+        function model-test cases-check proof image ci equivalence-fails
 
 all: final
 
@@ -158,6 +158,11 @@ ci: model-test cases-check proof function route-gate early check-floorplan check
 
 equivalence: $(B)/final/bfr.def
 	$(call run_equivalence,$(B)/final/bfr.v)
+
+# Must fail: a copy of the final netlist with one gate on the APB read path
+# turned into its complement
+equivalence-fails: $(B)/final/bfr.def
+	$(call run_equivalence_fails,$(B)/final/bfr.v)
 
 # No protocol model: the block's crossings are synchronizers and a handshake
 model:
