@@ -54,7 +54,9 @@ for {set step 0} {$step < $apb_delay_limit} {incr step} {
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $apb_delay_cell] clk_apb_delay_$step]
   $delay setLocation $root_x $root_y
   $delay setPlacementStatus PLACED
-  set tree_net [odb::dbNet_create $block clk_apb_delay_$step]
+  # The net needs a name of its own: a netlist reader takes a net and a cell
+  # of one name for one object, and SPEF nodes of such a net for cell pins
+  set tree_net [odb::dbNet_create $block clk_apb_delayed_$step]
   $tree_net setSigType CLOCK
   foreach iterm [$root_net getITerms] {
     $iterm disconnect

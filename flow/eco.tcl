@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0
 
 # Cells that repair left alone are locked, so that only new and resized cells
@@ -42,7 +42,7 @@ foreach inst $locked {
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter $drt_iterations -output_drc $build_dir/eco_drc.rpt -verbose 0
 
 extract_wires

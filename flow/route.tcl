@@ -30,7 +30,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter $drt_iterations -output_drc $build_dir/route_drc.rpt -verbose 0
 
 check_antennas -report_file $build_dir/route_antennas.rpt

@@ -114,6 +114,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
+# Scan mode after its port buffer
+set mode_net [[$block findBTerm scan_mode] getNet]
+set mode_loads [$mode_net getITerms]
+if {[llength $mode_loads] == 1} {
+  set mode_buffer [[lindex $mode_loads 0] getInst]
+  if {[string match BUF* [[$mode_buffer getMaster] getName]]} {
+    set mode_net [[$mode_buffer findITerm Y] getNet]
+  }
+}
+
 set report [open $build_dir/scan_chains.txt w]
 set lockups 0
 set kept {}
@@ -191,9 +201,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set old_net $next_net
     }
   }
-  set buffer [new_cell $port_buffer "scan_out_buffer_$chain" [near_port $out_port]]
+  # The last flip-flops hold datapath bits without reset, so each output is
+  # gated with scan_mode and stays 0 in the functional mode
+  set location [near_port $out_port]
+  set gate [new_cell $scan_out_gate "scan_out_gate_$chain" $location]
+  lappend kept $gate
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $mode_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated_net
+
+  set buffer [new_cell $port_buffer "scan_out_buffer_$chain" $location]
   lappend kept $buffer
-  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm A] connect $gated_net
   set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
   [$buffer findITerm Y] connect $port_net
   $out_port connect $port_net

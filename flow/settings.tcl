@@ -40,9 +40,10 @@ set corner_files {
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Estimate of the plan: 63% utilization with the keep-out left out of the core
-set die_width      326.16
-set die_height     162.00
+# Outline at RTL freeze: 63% utilization of the placed design with the
+# keep-out left out of the core; 5,910 sites wide and 584 rows tall
+set die_width      319.14
+set die_height     157.68
 set core_margin    1.08
 set site_width     0.054
 set keepout_size   40.0
@@ -51,11 +52,13 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 
 # Checked on the placed design: utilization over the core less the keep-out,
-# and cell density of each region of the plan (um on the first estimate, scaled
-# with the die)
+# and cell density of each region of the plan (um on the first estimate of
+# region_width x region_height, scaled with the die)
 set utilization_target    0.63
-set utilization_tolerance 0.05
+set utilization_tolerance 0.01
 set region_density_limit  0.80
+set region_width          326.16
+set region_height         162.00
 set regions {
   ingress    0.0    0.0  45.0   78.0
   lanes      45.0   0.0  230.0  78.0
@@ -86,8 +89,8 @@ set macro_halo        1.0
 set west_layers  {M4 M6}
 set east_layers  {M4 M6}
 set south_layers {M5 M7}
-set rpt_span     {2 76}
-set pcd_span     {2 118}
+set rpt_span     {2 70}
+set pcd_span     {2 116}
 set apb_span     {2 110}
 set scan_span    {120 300}
 
@@ -114,6 +117,7 @@ set port_buffer    BUFx2_ASAP7_75t_R
 set scan_chains    16
 set scan_bands     8
 set lockup_latch   DLLx1_ASAP7_75t_R
+set scan_out_gate  AND2x2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -270,8 +270,8 @@ def main():
                   (100 * utilization, cell_area, macro_area, 100 * target, 100 * tolerance))
 
     # Region density
-    scale_x = die_width / number(settings, "die_width")
-    scale_y = die_height / number(settings, "die_height")
+    scale_x = die_width / number(settings, "region_width")
+    scale_y = die_height / number(settings, "region_height")
     limit = number(settings, "region_density_limit")
     regions = words(settings, "regions")
     macros = [cell_box(sizes, master, location) for master, location in design.components.values()
@@ -373,7 +373,7 @@ def main():
                 found.append(("flop", inst))
             elif master.startswith("DLL") and pin == "D":
                 found.append(("latch", inst))
-            elif re.match(r"^(BUF|HB|INV|CKINV|CKBUF)", master) and pin == "A" and depth < 64:
+            elif re.match(r"^(BUF|HB|INV|CKINV|CKBUF|AND2)", master) and pin == "A" and depth < 64:
                 found += successors(pin_net.get((inst, "Y")), depth + 1)
         return found
 
