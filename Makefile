@@ -129,7 +129,7 @@ signoff: views
 route-gate: $(B)/route.odb
 	$(PNR) scripts/route_gate.tcl > $(B)/route_gate.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|OPEN|ROUTE)' $(B)/route_gate.log; \
-	if grep -E 'STA-[0-9]+.*(not found|matches no|no such)' $(B)/route_gate.log; then \
+	if grep -E 'STA-[0-9]+.*(not found|does nothing|there is no clock)' $(B)/route_gate.log; then \
 	  echo "FAIL constraints: an SDC line matches nothing"; exit 1; fi; \
 	test $$status -eq 0
 
