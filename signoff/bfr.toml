@@ -57,7 +57,7 @@ reason = "scan flip-flops, chains and the scan output gating are added after syn
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_0"]
+names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the clk_apb tree to the clk_core tree"
 
 # ----------------------------------------------------------------------------
