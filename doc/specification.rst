@@ -358,16 +358,19 @@ buffers, and every other input is captured by a flip-flop.
 7.1 Outline
 -----------
 
-The outline is a rectangle twice as wide as tall. The first estimate is
-326.16 x 162.00 um, which gives 63% utilization for 15,400 um2 of standard
-cells and 16,854 um2 of macros, with the keep-out left out of the core. It is
-fixed from measured area at RTL freeze.
+The outline is a rectangle twice as wide as tall. The plan's first estimate
+was 326.16 x 162.00 um, for 15,400 um2 of standard cells. It was fixed from
+the measured area of the placed two-lane design at RTL freeze, as 319.14 x
+157.68 um (50,322 um2). With 13,196 um2 of standard cells and taps and
+16,854 um2 of macros, the core less the 40 x 40 um keep-out is then 63.0%
+utilized, as the floorplan check measures on the placed design.
 
 7.2 Regions
 -----------
 
-Regions follow the data flow from west to east. Coordinates are for the
-first estimate, with x from the west edge and y from the south edge.
+Regions follow the data flow from west to east. Coordinates are given for
+the first estimate, with x from the west edge and y from the south edge, and
+the flow scales them with the die.
 
 .. table:: Regions
 
