@@ -174,7 +174,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       # The latch holds the bit through the low phase of the launching clock,
       # so the other tree may take it up to half a period late
       lassign [center $previous] x y
-      set latch [new_cell $lockup_latch "scan_lockup_$chain" [list $x $y]]
+      set latch [new_cell $lockup_latch "scan_lockup_$lockups" [list $x $y]]
       lappend kept $latch
       [$latch findITerm D] connect $chain_net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
