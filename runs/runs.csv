@@ -11,3 +11,6 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 04,4542a09,2,detail_place,19.8,0.0,4.7,,,,93460,flow timing
 04,4542a09,2,final,10.3,0.0,12.0,0,0,,207144,flow timing after ECO and recovery
 04,4542a09,2,signoff,14.7,0.0,11.6,0,246,13693,90507,whole sign-off run; drc 246 M4.S.2
+05,154e1ea,2,detail_place,23.7,0.0,2.5,,,,93119,flow timing
+05,154e1ea,2,final,8.9,0.0,12.4,0,0,,205014,flow timing after ECO and recovery
+05,154e1ea,2,signoff,11.9,0.0,11.8,0,262,13595,89453,whole sign-off run; drc 262 M4.S.2 inside the SRAM abstracts
