@@ -363,7 +363,7 @@ was 326.16 x 162.00 um, for 15,400 um2 of standard cells. It was fixed from
 the measured area of the placed two-lane design at RTL freeze, as 319.14 x
 157.68 um (50,322 um2). With 13,196 um2 of standard cells and taps and
 16,854 um2 of macros, the core less the 40 x 40 um keep-out is then 63.0%
-utilized, as the floorplan check measures on the placed design.
+utilized, as the floorplan check measured on the placed design of run 05.
 
 7.2 Regions
 -----------
@@ -408,8 +408,10 @@ The expected drop follows from the power. The macros draw 44 mW, and the
 logic is estimated at 60 to 80 mW, so the block draws 100 to 120 mW over
 about 0.05 mm2, or 2.0 to 2.4 W/mm2. At 1.6 W/mm2 such a grid fed under the
 pads dropped 1.3% on this kit, so the mesh is expected to drop about 2%,
-within the 3% limit. This is an estimate, confirmed by sign-off on the
-workload's activity.
+within the 3% limit. Sign-off on the workload's activity (run 05) measured
+156.7 mW, of which the SRAMs' views and stated power give 108.5 mW, and a
+worst static drop of 2.43% (17.0 mV). Both figures rest on the SRAMs'
+typical-only views and are estimates.
 
 9 Clock tree
 ============
