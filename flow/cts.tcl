@@ -6,15 +6,6 @@ open_stage detail_place
 
 set block [ord::get_db_block]
 
-# Location inside the core next to a port
-proc near_port {bterm} {
-  set core [[ord::get_db_block] getCoreArea]
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
-  list $x $y
-}
-
 proc arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
   if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }

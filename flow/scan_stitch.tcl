@@ -48,15 +48,6 @@ proc new_cell {master_name name location} {
   return $inst
 }
 
-# Location inside the core next to a port
-proc near_port {bterm} {
-  set core [[ord::get_db_block] getCoreArea]
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
-  list $x $y
-}
-
 # ----------------------------------------------------------------------------
 # Scan flip-flops and their clock domains
 # ----------------------------------------------------------------------------

@@ -219,6 +219,15 @@ proc add_shift_mode {} {
   set_mode func
 }
 
+# Location inside the core next to a port
+proc near_port {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  list $x $y
+}
+
 proc open_stage {stage} {
   global build_dir dont_use opt_args
   read_kit
