@@ -76,3 +76,8 @@ max = 34.0
 # Leakage at the typical corner, recorded for the signed-off database
 [[goal]]
 figure = "leakage_power_mw"
+
+# Outline fixed at RTL freeze: 319.14 x 157.68 um, 63% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 50322.0
