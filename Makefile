@@ -87,22 +87,51 @@ route: $(B)/route.odb
 # ----------------------------------------------------------------------------
 # Final database and hand-off views
 # ----------------------------------------------------------------------------
+V := $(B)/views
+
+.PHONY: check-abstract check-abstract-fails
+
 $(B)/final.sig: $(B)/recover.odb FORCE
-	$(call stamp,flow/final.tcl flow/views.tcl $(FLOW_COMMON) $(B)/recover.odb)
+	$(call stamp,flow/final.tcl $(FLOW_COMMON) $(B)/recover.odb)
 
 $(B)/final/bfr.def: $(B)/final.sig
 	$(PNR) flow/final.tcl > $(B)/final.log 2>&1 || (tail -20 $(B)/final.log; false)
 
+$(B)/final/bfr.v $(B)/final/bfr_pg.v $(B)/final/bfr.spef $(B)/final/bfr_abstract.lef: $(B)/final/bfr.def ;
+
 $(B)/final/bfr.gds: $(B)/final/bfr.def scripts/def_to_gds.py
 	$(PYTHON) scripts/def_to_gds.py $(B)/final/bfr.def $@ > $(B)/gds.log 2>&1 || (tail -20 $(B)/gds.log; false)
 
-$(B)/final/bfr_%.lib: $(B)/final/bfr.def flow/views.tcl
-	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(B)/views_$*.log 2>&1 || (tail -20 $(B)/views_$*.log; false)
-
 final: $(B)/final/bfr.def $(B)/final/bfr.gds
 
-views: final $(B)/final/bfr_ss.lib $(B)/final/bfr_ff.lib
-	cp $(SDC_FILES) $(B)/final/
+VIEW_FILES := $(addprefix $(V)/,bfr.gds bfr.lef bfr_ss.lib bfr_ff.lib bfr.v bfr_pg.v bfr.spef \
+                bfr_func.sdc bfr_shift.sdc)
+
+$(V)/bfr.gds $(V)/bfr.v $(V)/bfr_pg.v $(V)/bfr.spef: $(V)/%: $(B)/final/%
+	@mkdir -p $(V)
+	cp $< $@
+
+$(V)/bfr.lef: $(B)/final/bfr_abstract.lef scripts/lef_keepout.py
+	@mkdir -p $(V)
+	$(PYTHON) scripts/lef_keepout.py $(B)/final/bfr_abstract.lef $(B)/final/bfr.def $@
+
+# One corner a session, from the functional constraints without driving cells
+$(V)/bfr_%.lib: $(B)/final/bfr.def $(B)/final/bfr.spef flow/views.tcl constraints/bfr_func.sdc
+	@mkdir -p $(V)
+	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(B)/views_$*.log 2>&1 || (tail -20 $(B)/views_$*.log; false)
+
+# Written by the router with the clock references resolved, then read back in
+# a plain OpenROAD session on the view netlist, where a warning fails too
+$(V)/bfr_%.sdc: constraints/bfr_%.sdc $(B)/final/bfr.def $(B)/final/bfr.spef $(V)/bfr.v flow/views.tcl
+	VIEW_MODE=$* $(PNR) flow/views.tcl > $(B)/views_$*.log 2>&1 || (tail -20 $(B)/views_$*.log; false)
+	VIEW_CHECK=$@ NETLIST=$(V)/bfr.v openroad -no_init -no_splash -exit flow/views.tcl \
+	  > $(B)/views_$*_check.log 2>&1 || (tail -20 $(B)/views_$*_check.log; rm $@; false)
+	@if sed -n '/^reading /,$$p' $(B)/views_$*_check.log | grep -E '^\[(WARNING|ERROR)|^Error'; then \
+	  echo "FAIL $@ does not read cleanly"; rm $@; false; fi
+	@if grep -nE '\bsource\b|/opt/' $@; then echo "FAIL $@ reads files outside the views"; rm $@; false; fi
+
+views: $(VIEW_FILES) check-abstract
+	@ls -l $(V)
 
 # ----------------------------------------------------------------------------
 # Checks and sign-off
@@ -117,6 +146,16 @@ check-floorplan-fails: $(B)/detail_place.odb
 	  $(B)/detail_place.def > $(B)/broken.def
 	! $(PYTHON) scripts/check_floorplan.py $(B)/broken.def > $(B)/broken.txt
 	grep '^FAIL macro orientation' $(B)/broken.txt
+
+# The abstract view against the keep-out, the outline and the pin plan
+check-abstract: $(V)/bfr.lef
+	$(PYTHON) scripts/check_floorplan.py --lef $(V)/bfr.lef
+
+# Must fail on a copy of the abstract with one M3 obstruction put back inside
+# the keep-out
+check-abstract-fails: $(V)/bfr.lef
+	perl -0pe 's/(\n  OBS\b.*?\n\s*LAYER M3 ;\n)/$$1     RECT  300 130 310 140 ;\n/s' $(V)/bfr.lef > $(B)/broken.lef
+	$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --lef $(B)/broken.lef,$(B)/broken_lef.txt,^FAIL abstract keep-out)
 
 signoff: views
 	$(MAKE) checks
@@ -154,7 +193,8 @@ image: $(B)/final/bfr.def
 	  openroad -no_init -exit scripts/layout_image.tcl > $(B)/image.log 2>&1
 
 # The test command of the README
-ci: model-test cases-check proof function route-gate early check-floorplan check-floorplan-fails equivalence
+ci: model-test cases-check proof function route-gate early check-floorplan check-floorplan-fails equivalence \
+    check-abstract check-abstract-fails
 
 equivalence: $(B)/final/bfr.def
 	$(call run_equivalence,$(B)/final/bfr.v)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# final.tcl  Hand-off views: DEF, netlist, GDS, SPEF, timing views
+# final.tcl  Final database, netlists, parasitics and abstract
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
 open_stage recover
@@ -17,8 +17,9 @@ write_db $final_dir/bfr.odb
 extract_wires
 write_spef $final_dir/bfr.spef
 
-write_abstract_lef -bloat_occupied_layers $final_dir/bfr.lef
-write_sdc -no_timestamp $final_dir/bfr.sdc
+# This abstract obstructs the whole outline on every layer in use, the monitor
+# keep-out too. The hand-off view is made from it with the keep-out reopened.
+write_abstract_lef -bloat_occupied_layers $final_dir/bfr_abstract.lef
 
 report_checks -path_delay max -digits 1 > $final_dir/setup.txt
 report_checks -path_delay min -digits 1 > $final_dir/hold.txt

@@ -189,6 +189,47 @@ class Def:
 
 
 # ----------------------------------------------------------------------------
+# Abstract LEF
+# ----------------------------------------------------------------------------
+class Abstract:
+    def __init__(self, path):
+        self.size = None
+        self.pins = {}
+        self.supplies = set()
+        self.obstructions = []
+        pin = None
+        in_obs = False
+        layer = None
+        for line in open(path):
+            fields = line.replace(";", " ").split()
+            if not fields:
+                continue
+            if fields[0] == "SIZE":
+                self.size = (float(fields[1]), float(fields[3]))
+            elif fields[0] == "PIN":
+                pin = fields[1]
+                self.pins[pin] = []
+            elif fields[0] == "USE" and pin and fields[1] in ("POWER", "GROUND"):
+                self.supplies.add(pin)
+            elif fields[0] == "OBS":
+                in_obs = True
+            elif fields[0] == "END" and len(fields) > 1 and fields[1] == pin:
+                pin = None
+            elif fields[0] == "END" and in_obs and len(fields) == 1:
+                in_obs = False
+            elif fields[0] == "LAYER":
+                layer = fields[1]
+            elif fields[0] == "RECT":
+                box = tuple(float(value) for value in fields[-4:])
+                if in_obs:
+                    self.obstructions.append((layer, box))
+                elif pin:
+                    self.pins[pin].append((layer, box))
+        if self.size is None:
+            raise ValueError("%s has no SIZE" % path)
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 class Report:
@@ -218,22 +259,34 @@ def layer_level(name):
     return int(match.group(1)) if match else 0
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
-    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
-    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-    arguments = parser.parse_args()
+def pin_plan(settings):
+    return [("west", r"^rpt_", set(words(settings, "west_layers"))),
+            ("east", r"^pcd_", set(words(settings, "east_layers"))),
+            ("south", r"^(apb_|scan_|clk_|rst_)", set(words(settings, "south_layers")))]
 
-    report = Report()
-    try:
-        settings = read_settings(arguments.settings)
-        sizes = read_lef_sizes(glob.glob(os.path.join(arguments.platform, "lef", "*.lef")))
-        design = Def(arguments.def_file)
-    except (OSError, KeyError, AttributeError, ValueError) as error:
-        print("FAIL %-22s %s" % ("inputs", error))
-        return 1
 
+def covered_area(boxes, bound):
+    clipped = [(max(box[0], bound[0]), max(box[1], bound[1]), min(box[2], bound[2]), min(box[3], bound[3]))
+               for box in boxes]
+    clipped = [box for box in clipped if box[0] < box[2] and box[1] < box[3]]
+    xs = sorted({value for box in clipped for value in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in clipped if box[0] <= left and box[2] >= right)
+        height = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                height += high - low
+                top = high
+            elif high > top:
+                height += high - top
+                top = high
+        area += height * (right - left)
+    return area
+
+
+def check_layout(report, settings, sizes, design):
     die_x1, die_y1, die_x2, die_y2 = design.die
     die_width = die_x2 - die_x1
     die_height = die_y2 - die_y1
@@ -253,7 +306,7 @@ def main():
             continue
         if location is None:
             report.result(False, "placement", "%s is not placed" % name)
-            return 1
+            return
         box = cell_box(sizes, master, location)
         area = (box[2] - box[0]) * (box[3] - box[1])
         if master in sram_cells:
@@ -312,10 +365,7 @@ def main():
         side = "west" if x <= die_x1 + 0.5 else "east" if x >= die_x2 - 0.5 else \
                "south" if y <= die_y1 + 0.5 else "other"
         sides[side].append((name, layer, x, y))
-    wanted = [("west", r"^rpt_", set(words(settings, "west_layers"))),
-              ("east", r"^pcd_", set(words(settings, "east_layers"))),
-              ("south", r"^(apb_|scan_|clk_|rst_)", set(words(settings, "south_layers")))]
-    for side, pattern, layers in wanted:
+    for side, pattern, layers in pin_plan(settings):
         expected = [name for name in design.pins if re.match(pattern, name)]
         found = [entry for entry in sides[side] if re.match(pattern, entry[0])]
         wrong_layer = [entry[0] for entry in found if entry[1] not in layers]
@@ -420,6 +470,98 @@ def main():
     report.result(not high, "routing layers", "signal wiring above M7: %s" % (high or "none"))
     pin_high = [name for name, pin in design.pins.items() if pin and name not in ("VDD", "VSS") and layer_level(pin[0]) > 7]
     report.result(not pin_high, "pin layers", "%d signal pins above M7" % len(pin_high))
+
+
+
+def check_abstract(report, settings, abstract, design):
+    width, height = abstract.size
+    die_width = number(settings, "die_width")
+    die_height = number(settings, "die_height")
+    report.result(abs(width - die_width) < 1e-3 and abs(height - die_height) < 1e-3, "abstract size",
+                  "%.3f x %.3f um, outline %.3f x %.3f" % (width, height, die_width, die_height))
+
+    # Keep-out open on its layers
+    keepout_size = number(settings, "keepout_size")
+    keepout = (width - keepout_size, height - keepout_size, width, height)
+    blocked = words(settings, "keepout_layers")
+    obstructions_inside = [(layer, box) for layer, box in abstract.obstructions
+                           if layer in blocked and overlaps(box, keepout)]
+    pins_inside = [(name, layer, box) for name, shapes in abstract.pins.items() for layer, box in shapes
+                   if layer in blocked and overlaps(box, keepout)]
+    first = (obstructions_inside + pins_inside)[:1]
+    report.result(not obstructions_inside and not pins_inside, "abstract keep-out",
+                  "%d obstructions and %d pin shapes on %s inside %s%s" %
+                  (len(obstructions_inside), len(pins_inside), "-".join(blocked[::len(blocked) - 1]), keepout,
+                   (": first %s" % (first[0],)) if first else ""))
+
+    # Rest of the outline still obstructed
+    outline = (0.0, 0.0, width, height)
+    expected = width * height - keepout_size * keepout_size
+    short = []
+    for layer in blocked:
+        area = covered_area([box for name, box in abstract.obstructions if name == layer], outline)
+        if area < expected - 1e-3:
+            short.append("%s %.1f um2" % (layer, area))
+    report.result(not short, "abstract obstruction",
+                  "%s obstruct %.1f um2 outside the keep-out%s" %
+                  ("-".join(blocked[::len(blocked) - 1]), expected, (", short on " + ", ".join(short)) if short else ""))
+
+    # Pins by edge and layer
+    edges = {}
+    for name, shapes in abstract.pins.items():
+        if name in abstract.supplies or not shapes:
+            continue
+        layer, box = shapes[0]
+        edge = "west" if box[0] <= 0.5 else "east" if box[2] >= width - 0.5 else \
+               "south" if box[1] <= 0.5 else "north" if box[3] >= height - 0.5 else "inside"
+        edges[name] = (edge, layer, box)
+    for side, pattern, layers in pin_plan(settings):
+        expected_pins = [name for name in edges if re.match(pattern, name)]
+        found = [name for name in expected_pins if edges[name][0] == side]
+        by_layer = {}
+        for name in found:
+            by_layer[edges[name][1]] = by_layer.get(edges[name][1], 0) + 1
+        wrong_layer = [name for name in found if edges[name][1] not in layers]
+        report.result(expected_pins and len(found) == len(expected_pins) and not wrong_layer,
+                      "abstract pins " + side, "%d of %d %s pins (%s), %d off layers %s" %
+                      (len(found), len(expected_pins), pattern,
+                       ", ".join("%s %d" % item for item in sorted(by_layer.items())), len(wrong_layer), sorted(layers)))
+    unplanned = [name for name in edges if not any(re.match(pattern, name) for _, pattern, _ in pin_plan(settings))]
+    report.result(not unplanned, "abstract pins other", "%d pins outside the plan %s" % (len(unplanned), unplanned[:4]))
+    east_high = [name for name, (edge, _, box) in edges.items() if edge == "east" and box[3] > keepout[1]]
+    report.result(not east_high, "abstract pins low", "%d east pins above %.2f um" % (len(east_high), keepout[1]))
+
+    if design:
+        layout_pins = {name for name in design.pins if name not in ("VDD", "VSS")}
+        differ = sorted(layout_pins ^ set(edges))
+        report.result(not differ, "abstract pin names", "%d signal pins, %d differ from the layout %s" %
+                      (len(edges), len(differ), differ[:4]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", nargs="?")
+    parser.add_argument("--lef", help="abstract view to check against the keep-out and pin plan")
+    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    arguments = parser.parse_args()
+    if not arguments.def_file and not arguments.lef:
+        parser.error("give a DEF, an abstract LEF or both")
+
+    report = Report()
+    try:
+        settings = read_settings(arguments.settings)
+        sizes = read_lef_sizes(glob.glob(os.path.join(arguments.platform, "lef", "*.lef")))
+        design = Def(arguments.def_file) if arguments.def_file else None
+        abstract = Abstract(arguments.lef) if arguments.lef else None
+    except (OSError, KeyError, AttributeError, ValueError) as error:
+        print("FAIL %-22s %s" % ("inputs", error))
+        return 1
+
+    if design:
+        check_layout(report, settings, sizes, design)
+    if abstract:
+        check_abstract(report, settings, abstract, design)
 
     print("%s: %d failed" % ("FAIL" if report.failures else "PASS", report.failures))
     return 1 if report.failures else 0
