@@ -38,7 +38,7 @@ endef
 
 .PHONY: checks checks-selftest
 .PHONY: scan-flush scan-flush-selftest vt-mix vt-mix-selftest
-.PHONY: clock-check clock-check-selftest bumps bumps-selftest
+.PHONY: clock-check clock-check-selftest bumps bumps-selftest vt-recovery
 
 checks: scan-flush vt-mix clock-check bumps
 
@@ -116,5 +116,31 @@ bumps-selftest:
 	  $(FINAL_DEF) > $(CHECK_DIR)/bumps_broken/bfr.def
 	$(call expect_failure,python3 scripts/gen_bumps.py --def $(CHECK_DIR)/bumps_broken/bfr.def \
 	  --out $(CHECK_DIR)/bumps_broken/bfr.bumps.toml,$(CHECK_DIR)/bumps_broken/check.log,^FAIL VDD)
+
+# ----------------------------------------------------------------------------
+# Vt recovery stage, before and after
+# ----------------------------------------------------------------------------
+# FLOW_BUILD gives eco.odb and recover.odb; the report and its work files go
+# to VT_RECOVERY_DIR. Two sessions run at a time: timing of both databases,
+# then TT leakage of both, then the report from their files.
+VT_RECOVERY_DIR ?= $(CHECK_FLOW)
+VT_RECOVERY      = FLOW_BUILD=$(abspath $(CHECK_FLOW)) THREADS=$(CHECK_THREADS) VT_RECOVERY_DIR=$(abspath $(VT_RECOVERY_DIR)) \
+                   $(PNR) scripts/vt_recovery.tcl
+
+vt-recovery:
+	@mkdir -p $(VT_RECOVERY_DIR)
+	@rm -f $(VT_RECOVERY_DIR)/vt_recovery.txt* $(VT_RECOVERY_DIR)/vt_recovery_*
+	@for step in timing leakage; do \
+	  VT_RECOVERY_STEP=$$step STAGE=eco $(VT_RECOVERY) > $(VT_RECOVERY_DIR)/vt_recovery_eco_$$step.log 2>&1 & first=$$!; \
+	  VT_RECOVERY_STEP=$$step STAGE=recover $(VT_RECOVERY) > $(VT_RECOVERY_DIR)/vt_recovery_recover_$$step.log 2>&1 & second=$$!; \
+	  status=0; wait $$first || status=1; wait $$second || status=1; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -h -E '^(FAIL|Error)' $(VT_RECOVERY_DIR)/vt_recovery_*_$$step.log; \
+	    echo "FAIL vt recovery: $$step step, logs in $(VT_RECOVERY_DIR)"; exit 1; \
+	  fi; \
+	done
+	VT_RECOVERY_STEP=report $(VT_RECOVERY) > $(VT_RECOVERY_DIR)/vt_recovery_report.log 2>&1 \
+	  || { grep -h -E '^(FAIL|Error)' $(VT_RECOVERY_DIR)/vt_recovery_report.log; exit 1; }
+	@sed -n '/^Vt recovery of/,$$p' $(VT_RECOVERY_DIR)/vt_recovery_report.log
 
 .DEFAULT_GOAL := $(checks_default_goal)
