@@ -71,6 +71,7 @@
       "+test=commit",
       "+test=backpressure",
       "+test=core_reset",
+      "+test=core_reset_pair",
       "+test=apb_reset",
       "+test=registers",
       "+test=random +seed=1",

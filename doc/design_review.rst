@@ -78,3 +78,16 @@ the specification and the reference model, as listed below.
    R5    Codebook in the header and in the registers can     Moderate  Header must match the committed codebook and     ``test=errors``, codebook and bandwidth
          differ                                                        bandwidth mode, else dropped                     mismatch
    ====  ==================================================  ========  ===============================================  ==============================================
+
+A case found after RTL freeze is added below. It changed the bridge, and the
+layout was rebuilt from the new RTL.
+
+.. table:: After freeze
+
+   ====  ==================================================  ========  ===============================================  ==============================================
+   Ref   Failing case                                        Severity  Fix                                              Covered by
+   ====  ==================================================  ========  ===============================================  ==============================================
+   L1    Two core resets about four ``clk_apb`` cycles       Serious   APB side waits for four samples out of reset     ``test=core_reset_pair``, spacings of 2 to 8
+         apart let a write that ended with ``apb_pslverr``             before it launches a transfer                    cycles at many phases, then a read-back
+         take effect
+   ====  ==================================================  ========  ===============================================  ==============================================

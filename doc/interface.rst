@@ -331,14 +331,27 @@ that packet is dropped and the user's ``ERR_STATUS`` bit is set. Map contents
 in the SRAMs are not cleared, but they cannot be read until a new report
 completes.
 
-While the APB side sees the core in reset, a pending transfer and every new
-one end with ``apb_pslverr`` 1 and have no effect. The APB side sees a core
-reset of any width, because the synchronizer that brings it in asserts
-asynchronously, and it sees it two to three ``clk_apb`` cycles late. A
-transfer whose setup phase starts within three ``clk_apb`` cycles after
-``rst_core_n`` rises therefore also ends with ``apb_pslverr`` 1. After that
-the APB side takes new transfers normally. A transfer takes six ``clk_apb``
-cycles from its setup phase to ``apb_pready``.
+A register write takes effect only if the APB side saw the core out of reset
+for the whole transfer, from its setup phase to ``apb_pready``. A transfer
+ends with ``apb_pslverr`` 1 exactly when it has no effect, so a write that
+ends normally has taken effect and a read that ends with ``apb_pslverr``
+returns 0. This holds for any number of core resets at any spacing, including
+pulses a few ``clk_apb`` cycles apart.
+
+The APB side sees a core reset of any width, because the synchronizer that
+brings it in asserts asynchronously, and it sees it two to three ``clk_apb``
+cycles late. While it sees the core in reset, a pending transfer and every
+new one end with ``apb_pslverr`` 1. It takes the core as out of reset only
+after four consecutive ``clk_apb`` cycles with the reset released. A transfer
+whose setup phase starts before the sixth rising edge of ``clk_apb`` after
+``rst_core_n`` rises therefore ends with ``apb_pslverr`` 1, and one that starts
+after the seventh ends normally. A transfer takes six ``clk_apb`` cycles from
+its setup phase to ``apb_pready``.
+
+A core reset asserted less than three ``clk_apb`` cycles before
+``apb_pready`` of a write can arrive after the write has taken effect. The
+write then ends normally, and the reset clears the register as it clears all
+others.
 
 6.2 APB reset alone
 -------------------

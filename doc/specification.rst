@@ -268,11 +268,14 @@ with its request line down, which has no reset of its own and crosses back
 through a synchronizer. Only then does the core side arm. A short core reset
 therefore can neither hang the bus nor replay an aborted write.
 
-Two core resets about four ``clk_apb`` cycles apart can still let one write
-that ended with ``apb_pslverr`` take effect, because the second reset can
-fall while the first one's arming is still crossing back. A single reset of
-any width is covered by the bench's short-pulse runs. The case is listed as
-open in the README.
+The APB side takes the core as ready only after four consecutive ``clk_apb``
+samples of the synchronized reset released, while ``reset_seen`` falls on the
+first of them. Its fall therefore reaches the core side before any request
+can rise, so a core reset that the APB side has not yet seen cannot be
+followed by arming on the acknowledgement of an earlier one. Without these
+samples, two core resets about four ``clk_apb`` cycles apart could let a
+write that ended with ``apb_pslverr`` take effect (``test=core_reset_pair``).
+The margin holds while ``clk_core`` is at least as fast as ``clk_apb``.
 
 5 Memories
 ==========

@@ -53,6 +53,8 @@ module bfr_apb_bridge (
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
   logic        irq_sync;
+  logic [2:0]  ready_history;
+  logic        core_ready;
   logic        access;
   logic        launch;
   logic        finish;
@@ -78,11 +80,22 @@ module bfr_apb_bridge (
     .q   (ack_apb)
   );
 
+  // Core taken as ready after four samples out of reset
+  // The core side arms on reset_seen, which falls on the first of these samples. By the first
+  // launch its fall has reached the core, so a core reset that this side has not yet seen
+  // cannot be followed by arming on the old reset_seen. This holds while clk_core is at least
+  // as fast as clk_apb.
+  always_ff @(posedge clk_apb) begin
+    ready_history <= {ready_history[1:0], core_ready_apb};
+  end
+
+  assign core_ready = core_ready_apb && &ready_history;
+
   // Transfer control
   assign access = apb_state == APB_IDLE && apb_psel && apb_penable;
-  assign launch = access && core_ready_apb && !ack_apb;
-  assign finish = apb_state == APB_BUSY && core_ready_apb && ack_apb;
-  assign abort  = !core_ready_apb && (apb_state == APB_BUSY || access);
+  assign launch = access && core_ready && !ack_apb;
+  assign finish = apb_state == APB_BUSY && core_ready && ack_apb;
+  assign abort  = !core_ready && (apb_state == APB_BUSY || access);
 
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin

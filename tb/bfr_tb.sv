@@ -416,7 +416,7 @@ module bfr_tb;
     core_reset_release();
     #(1.1);
     rst_apb_n = 1'b1;
-    repeat (4) @(posedge clk_apb);
+    repeat (8) @(posedge clk_apb);
   endtask
 
   // ==========================================================================
@@ -1690,6 +1690,106 @@ module bfr_tb;
       end
   endtask
 
+  // Two core resets close together. The first pulse starts from 10 clk_apb cycles before the
+  // setup phase of a pending write to 4 cycles after it, at four points within the cycle.
+  localparam int  PAIR_EARLIEST = -10;
+  localparam int  PAIR_LATEST   = 4;
+  localparam real APB_PERIOD_NS = 2.0 * APB_HALF_NS;
+
+  task automatic test_core_reset_pair();
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          slverr;
+    bit          read_slverr;
+    bit          aborted;
+    real         start_ns;
+    real         first_ns;
+    real         second_ns;
+    real         ready_ns;
+    int          refused;
+    int          taken;
+    int          cleared;
+    poll_mode = POLL_OFF;
+    addr = seg_lo_addr(4);
+    refused = 0;
+    taken = 0;
+    cleared = 0;
+
+    for (int spacing = 2; spacing <= 8; spacing++)
+      for (int offset = PAIR_EARLIEST; offset <= PAIR_LATEST; offset++)
+        for (int step = 0; step < 4; step++) begin
+          value = {8'hB5, 8'(spacing), 8'(offset - PAIR_EARLIEST), 8'(step)};
+          @(posedge clk_apb);
+          start_ns = $realtime + (1 - PAIR_EARLIEST) * APB_PERIOD_NS + DRIVE_SKEW;
+          first_ns = start_ns + offset * APB_PERIOD_NS + 0.5 + 1.25 * step;
+          second_ns = first_ns + spacing * APB_PERIOD_NS;
+
+          // Write with its setup phase at start_ns, resets of two core cycles each
+          fork
+            begin
+              repeat (-PAIR_EARLIEST) @(posedge clk_apb);
+              apb_transfer(1'b1, addr, value, data, slverr, aborted);
+              ready_ns = $realtime;
+            end
+            begin
+              #(first_ns - $realtime);
+              core_reset_pulse(2);
+              #(second_ns - $realtime);
+              core_reset_pulse(2);
+            end
+          join
+
+          // Read back once the core is ready again
+          repeat (16) @(posedge clk_apb);
+          apb_transfer(1'b0, addr, '0, data, read_slverr, aborted);
+          if (read_slverr)
+            fail($sformatf("read of SEG_LO after a core reset pair ended with pslverr"));
+
+          // A write that ended with pslverr has no effect. One that ended normally has taken
+          // effect, and only a reset that the APB side could not yet see at apb_pready clears it.
+          if (slverr && data !== 32'h0)
+            fail($sformatf("core resets %0d clk_apb cycles apart, first at %0.2f cycles from the setup phase: write of 0x%08h ended with pslverr, yet SEG_LO reads 0x%08h",
+                           spacing, (first_ns - start_ns) / APB_PERIOD_NS, value, data));
+          if (!slverr && data !== value &&
+              (data !== 32'h0 || second_ns < ready_ns - 4 * APB_PERIOD_NS))
+            fail($sformatf("core resets %0d clk_apb cycles apart, first at %0.2f cycles from the setup phase: write of 0x%08h ended normally, yet SEG_LO reads 0x%08h",
+                           spacing, (first_ns - start_ns) / APB_PERIOD_NS, value, data));
+          staging_lo[4] = data;
+          refused += slverr;
+          taken += !slverr && data === value;
+          cleared += !slverr && data !== value;
+        end
+
+    // First transfer after a core reset, its setup phase just after the given edge of clk_apb
+    for (int edges = 0; edges < 10; edges++) begin
+      core_reset_assert();
+      #(core_period * 4);
+      @(posedge clk_apb);
+      #(0.3);
+      core_reset_release();
+      repeat (edges) @(posedge clk_apb);
+      apb_transfer_now(1'b0, ADDR_ID, '0, data, slverr, aborted);
+      if (edges < 6 && !slverr)
+        fail($sformatf("read with its setup phase before edge %0d of clk_apb after a core reset ended without pslverr",
+                       edges + 1));
+      if (edges >= 7 && slverr)
+        fail($sformatf("read with its setup phase after edge %0d of clk_apb after a core reset ended with pslverr",
+                       edges));
+      if (slverr && data !== 32'h0)
+        fail($sformatf("read that ended with pslverr returned 0x%08h", data));
+      if (!slverr && data !== shadow_read(ADDR_ID))
+        fail($sformatf("ID reads 0x%08h after a core reset", data));
+      repeat (12) @(posedge clk_apb);
+    end
+
+    $display("core reset pairs: %0d writes ended with pslverr, %0d took effect, %0d were cleared by the second reset",
+             refused, taken, cleared);
+    if (refused == 0 || taken == 0)
+      fail("the core reset pairs did not produce both outcomes of a write");
+    barrier();
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] data;
     bit slverr;
@@ -1963,18 +2063,19 @@ module bfr_tb;
       default: ;
     endcase
     case (test_name)
-      "workload":     test_workload();
-      "codebooks":    test_case_file("codebooks");
-      "mixed":        test_mixed();
-      "errors":       test_errors();
-      "commit":       test_case_file("commit");
-      "smoke":        test_case_file("smoke");
-      "backpressure": test_backpressure();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "registers":    test_registers();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "codebooks":       test_case_file("codebooks");
+      "mixed":           test_mixed();
+      "errors":          test_errors();
+      "commit":          test_case_file("commit");
+      "smoke":           test_case_file("smoke");
+      "backpressure":    test_backpressure();
+      "core_reset":      test_core_reset();
+      "core_reset_pair": test_core_reset_pair();
+      "apb_reset":       test_apb_reset();
+      "registers":       test_registers();
+      "random":          test_random();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     poll_mode = POLL_OFF;
     repeat (100) @(posedge clk_core);
