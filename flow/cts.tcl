@@ -15,14 +15,155 @@ proc arrival {pin corner} {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-# The SRAM clock pins are asked to lead the registers, since their views want
-# 50 ps of hold on every input; the builder turns the pin latency into skew
+# The SRAM clock pins leave the net while the register tree is built, and are
+# hung on it afterwards at a level that gives them their lead. A lead asked of
+# the builder is built as delay on every register branch instead.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
-set_clock_latency -$sram_lead_request $sram_clock_pins
+set sram_clock_net [[sta::sta_to_db_pin [lindex $sram_clock_pins 0]] getNet]
+foreach pin $sram_clock_pins {
+  [sta::sta_to_db_pin $pin] disconnect
+}
+puts "SRAM clock pins taken off [$sram_clock_net getName]"
+
+# Clock gates take the tree's Vt, since their delay is insertion delay
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9p]+_ASAP7_75t_)R$} $master_name -> stem]} {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}$cts_vt]
+  }
+}
 
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_args
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+# Each SRAM pair gets a buffer in its pin channel, fed from the nearest tree
+# buffer a few levels above the registers, so that the pins lead the
+# registers by the levels they skip. The register tree keeps its leaves as
+# built. The lead is set on the extracted layout after routing, by the size of
+# each pair's buffer (eco.tcl).
+proc place_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A net never takes a cell's name: a netlist reader takes the two for one
+# object, and SPEF nodes of the net for the cell's pins
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Levels of tree buffers above a buffer, up to the clk_core port; -1 where
+# the way passes a clock gate or ends elsewhere
+proc tree_level {inst} {
+  set level 0
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return -1 }
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk_core" ? $level : -1}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return -1 }
+    set inst $driver
+    incr level
+  }
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match $cts_tap_pattern [[$inst getMaster] getName]]} continue
+  if {[tree_level $inst] != $sram_tap_level} continue
+  lassign [$inst getLocation] x y
+  lappend taps [list $inst $x $y]
+}
+puts "[llength $taps] tree buffers at level $sram_tap_level"
+
+# Pairs: pins of one channel lie within the reach of the first one found
+set groups {}
+foreach pin $sram_clock_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+  set found -1
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index 0] first_x first_y
+    if {abs($x - $first_x) + abs($y - $first_y) < 1000 * $sram_pair_reach} {
+      set found $index
+      break
+    }
+  }
+  if {$found < 0} {
+    lappend groups [list [list $x $y] [list $pin]]
+  } else {
+    set group [lindex $groups $found]
+    lset groups $found 1 [concat [lindex $group 1] [list $pin]]
+  }
+}
+
+set sram_buffers {}
+set index 0
+foreach group $groups {
+  set pins [lindex $group 1]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set nearest ""
+  set nearest_distance 1e12
+  foreach tap $taps {
+    lassign $tap inst tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $inst
+      set nearest_x $tap_x
+      set nearest_y $tap_y
+    }
+  }
+  # The buffer stands part of the way from the pins to its tap, which splits
+  # the wire's delay, that grows with the square of its length
+  set x [expr {$x + $sram_pair_position * ($nearest_x - $x)}]
+  set y [expr {$y + $sram_pair_position * ($nearest_y - $y)}]
+  set buffer [place_cell $sram_pair_buffer sram_clkbuf_pair_$index $x $y]
+  set net [clock_net sram_clock_pair_$index]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [sta::sta_to_db_pin $pin] connect $net
+  }
+  [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+  puts [format "SRAM pair %d: %d pins from %s, %.0f um away" $index [llength $pins] [$nearest getName] \
+    [expr {$nearest_distance / 1000.0}]]
+  lappend sram_buffers $buffer
+  incr index
+}
+global_connect
+detailed_placement
+foreach buffer $sram_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
+estimate_parasitics -placement
+set ss_mean [mean_clock_arrival clk_core ss]
+set ff_mean [mean_clock_arrival clk_core ff]
+foreach pin $sram_clock_pins {
+  puts [format "%-44s lead %5.1f ps at SS, %5.1f ps at FF, placement estimate" [get_full_name $pin] \
+    [expr {$ss_mean - [arrival $pin ss]}] [expr {$ff_mean - [arrival $pin ff]}]]
+}
 
 # ----------------------------------------------------------------------------
 # APB tree
@@ -81,6 +222,23 @@ check_placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_clock_skew > $build_dir/cts_skew.txt
+
+# Spread of the flip-flops' clock arrivals, midway between early and late
+set sink_report [open $build_dir/cts_sinks.txt w]
+dict for {corner pins} [::clock_arrival::sinks clk_core] {
+  set pins [dict filter $pins script {pin value} {
+    expr {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]}
+  }]
+  set ranked [lsort -real -stride 2 -index 1 $pins]
+  set values [dict values $pins]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $sink_report [format "%-2s %6d flip-flops  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" $corner \
+    [llength $values] [lindex $ranked 1] $mean [lindex $ranked end] [expr {[lindex $ranked end] - [lindex $ranked 1]}]]
+  foreach {pin value} [concat [lrange $ranked 0 5] [lrange $ranked end-5 end]] {
+    puts $sink_report [format "     %-60s %6.1f" [get_full_name $pin] $value]
+  }
+}
+close $sink_report
 
 set lead_report [open $build_dir/sram_clock.txt w]
 foreach corner {ss ff} {

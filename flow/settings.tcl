@@ -122,15 +122,27 @@ set scan_out_gate  AND2x2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-set cts_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set cts_root_buffer     BUFx16f_ASAP7_75t_R
+# The tree is built of SLVT cells: its delay is insertion delay that the
+# registers don't all share, and it is under 1% of the cells
+set cts_vt              SL
+set cts_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer     BUFx16f_ASAP7_75t_SL
+set cts_tap_pattern     BUFx*_ASAP7_75t_SL
 set cts_args            [expr {[info exists env(CTS_ARGS)] ? $env(CTS_ARGS) : ""}]
 set opt_args            [expr {[info exists env(OPT_ARGS)] ? $env(OPT_ARGS) : ""}]
 set sram_lead_min       20
 set sram_lead_max       50
-# Asked of the tree builder: it lands near this at SS and some 30 ps less at
-# FF, the corner where the SRAM inputs' hold binds and the window is judged
-set sram_lead_request   68
+# SRAM clock pins are hung on the tree in pairs, each pair's pins within
+# this reach (um) of each other, by one buffer that stands halfway between
+# the pins and the level-2 tree buffer that feeds it (cts.tcl). Its size is
+# chosen after routing from the menu below (eco.tcl).
+set sram_pair_reach     30
+set sram_pair_buffer    BUFx16f_ASAP7_75t_SL
+set sram_pair_position  0.5
+set sram_tap_level      2
+set sram_size_menu      {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+                         BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                         BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set apb_delay_cell      BUFx2_ASAP7_75t_R
 set apb_delay_limit     40
 set apb_balance_margin  15
