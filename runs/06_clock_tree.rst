@@ -1,0 +1,68 @@
+===================================================
+Run 06: core clock tree rebuilt, SRAM clock pins off it
+===================================================
+
+1 What was run
+==============
+
+``make final`` (THREADS=8) took the RTL of commit 29fd754 with the flow of
+commit d5c7d2c to the final database, and ``make clock-check`` ran on it.
+Three trials at THREADS=4 on the same placement chose where the SRAM pair
+buffers stand and which tree level feeds them. No whole sign-off run was made
+on this database; its setup and hold figures are the flow's own extracted
+timing, and the five worst setup and hold paths of sign-off are not in this
+record.
+
+2 Diagnosis
+===========
+
+Run 05 built the SRAM clock lead by asking the tree builder for 68 ps of
+latency on the SRAM pins, which it built as delay on every flip-flop branch:
+460 ps of sign-off latency at SS, and a lead that scaled with the corner (58
+to 76 ps at SS). Its buffers and clock gates were RVT.
+
+Fix, in one run: the SRAM clock pins leave the net before the tree is built;
+clock buffers and clock gates are SLVT; afterwards each SRAM pair gets one
+buffer fed from a level-2 tree buffer, sized after routing on the extracted
+wires for the window's middle at both corners.
+
+3 Before and after
+==================
+
+.. table:: Own clock check on the final database
+
+   ===================================  ===================  ===================
+   Figure                               Run 05 (154e1ea)     Run 06 (d5c7d2c)
+   ===================================  ===================  ===================
+   Insertion delay, mean, SS            386 ps               209.0 ps
+   Insertion delay, mean, FF            not recorded         134.3 ps
+   Skew at the flip-flops, SS           39.6 ps              23.4 ps
+   Skew at the flip-flops, FF           19.0 ps              22.0 ps
+   SRAM lead, SS                        58 to 76 ps          18.4 to 44.1 ps
+   SRAM lead, FF                        23 to 36 ps          1.1 to 18.4 ps
+   Setup, flow, after ECO               not recorded         +18.3 ps
+   Hold, flow, after ECO                not recorded         +11.5 ps
+   ===================================  ===================  ===================
+
+.. table:: Trials on one placement (own clock check, final database)
+
+   ===========================================  ==========  ==========  ====================
+   Pair buffer                                  Skew SS/FF  Lead FF     Lead SS
+   ===========================================  ==========  ==========  ====================
+   At the pins, level-2 tap                     35.4/33.1   1.0-23.4    23.1-45.3
+   Halfway to a level-2 tap (chosen)            23.4/22.0   1.1-18.4    18.4-44.1
+   30% of the way to a level-2 tap              31.9/29.8   0.5-17.9    24.3-42.0
+   Halfway to the level-1 buffer                59.4 SS     0.6-24.2    24.0-52.8
+   ===========================================  ==========  ==========  ====================
+
+4 What is left
+==============
+
+The lead misses at FF. The extracted arrivals show why: from a level-2 tree
+buffer to a pair buffer's input the wire takes 34 to 51 ps at both corners
+alike, while the levels it skips are cell delay that shrinks at FF, so the
+lead at SS runs about 22 ps over the lead at FF. Meeting 20 ps at FF and 50
+ps at SS leaves a band of about 8 ps. The row ``sram-clock-lead`` stands in
+``signoff/pending``. The next step is a whole sign-off run on this database,
+which decides whether the SRAM input hold at FF is met by the flow's hold
+repair, and from its paths into and out of the SRAMs a window for each corner.
