@@ -16,7 +16,7 @@ proc arrival {pin corner} {
 # Tree
 # ----------------------------------------------------------------------------
 # The SRAM clock pins leave the net while the register tree is built, and are
-# hung on it afterwards at a level that gives them their lead. A lead asked of
+# hung on it afterwards at a level that clocks them early. Latency asked of
 # the builder is built as delay on every register branch instead.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
 set sram_clock_net [[sta::sta_to_db_pin [lindex $sram_clock_pins 0]] getNet]
@@ -41,11 +41,11 @@ set ::clock_tree_built 1
 # ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
-# Each SRAM pair gets a buffer in its pin channel, fed from the nearest tree
-# buffer a few levels above the registers, so that the pins lead the
-# registers by the levels they skip. The register tree keeps its leaves as
-# built. The lead is set on the extracted layout after routing, by the size of
-# each pair's buffer (eco.tcl).
+# Each SRAM pair gets a buffer, halfway between its pins and the nearest tree
+# buffer a few levels above the registers, which feeds it, so that the pins
+# are clocked ahead of the registers by the levels they skip. The register
+# tree keeps its leaves as built. The advance is set on the extracted layout
+# after routing, by the size of each pair's buffer (eco.tcl).
 proc place_cell {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -161,7 +161,7 @@ estimate_parasitics -placement
 set ss_mean [mean_clock_arrival clk_core ss]
 set ff_mean [mean_clock_arrival clk_core ff]
 foreach pin $sram_clock_pins {
-  puts [format "%-44s lead %5.1f ps at SS, %5.1f ps at FF, placement estimate" [get_full_name $pin] \
+  puts [format "%-44s ahead by %5.1f ps at SS, %5.1f ps at FF, placement estimate" [get_full_name $pin] \
     [expr {$ss_mean - [arrival $pin ss]}] [expr {$ff_mean - [arrival $pin ff]}]]
 }
 

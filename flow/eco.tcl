@@ -24,7 +24,7 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# SRAM clock lead
+# SRAM clock advance
 # ----------------------------------------------------------------------------
 # Each SRAM pair's buffer is sized on the extracted wires, which a resize
 # keeps, for its own two SRAMs. The aim is the window's middle at SS and FF
@@ -39,7 +39,7 @@ proc pin_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
-# Worst distance of the pins' leads from the window's middle, in half-widths
+# Worst distance of the pins' advance from the window's middle, in half-widths
 proc lead_score {pins} {
   global ss_mean ff_mean sram_lead_min sram_lead_max
   set middle [expr {($sram_lead_min + $sram_lead_max) / 2.0}]
@@ -74,7 +74,7 @@ proc best_master {insts pins} {
   list [$best getName] $best_score
 }
 
-puts "SRAM clock lead before: [format %.2f [lead_score $sram_clock_pins]] half-widths from the middle"
+puts "SRAM clock advance before: [format %.2f [lead_score $sram_clock_pins]] half-widths from the middle"
 foreach inst [$block getInsts] {
   if {![string match sram_clkbuf_pair_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
   puts "SRAM clock [$inst getName]: [best_master [list $inst] $pins]"
 }
 foreach pin $sram_clock_pins {
-  puts [format "%-44s lead %5.1f ps at SS, %5.1f ps at FF" [get_full_name $pin] \
+  puts [format "%-44s ahead by %5.1f ps at SS, %5.1f ps at FF" [get_full_name $pin] \
     [expr {$ss_mean - [pin_arrival $pin ss]}] [expr {$ff_mean - [pin_arrival $pin ff]}]]
 }
 repair_timing -setup -setup_margin $setup_margin

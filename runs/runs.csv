@@ -14,4 +14,4 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 05,154e1ea,2,detail_place,23.7,0.0,2.5,,,,93119,flow timing
 05,154e1ea,2,final,8.9,0.0,12.4,0,0,,205014,flow timing after ECO and recovery
 05,154e1ea,2,signoff,11.9,0.0,11.8,0,262,13595,89453,whole sign-off run; drc 262 M4.S.2 inside the SRAM abstracts
-06,d5c7d2c,2,eco,18.3,0.0,11.5,0,0,,,flow timing after the ECO stage; own clock check skew 23.4 ps SS and 22.0 ps FF; SRAM lead misses at FF; no whole sign-off run
+06,d5c7d2c,2,eco,18.3,0.0,11.5,0,0,,,flow timing after the ECO stage; own clock check skew 23.4 ps SS and 22.0 ps FF; SRAM clock advance misses at FF; no whole sign-off run
