@@ -59,6 +59,21 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_device_layers(path):
+    layers = set()
+    name = None
+    for line in open(path):
+        fields = line.replace(";", " ").split()
+        if fields[:1] == ["LAYER"] and len(fields) == 2:
+            name = fields[1]
+        elif fields[:1] == ["TYPE"] and name and fields[1] in ("IMPLANT", "MASTERSLICE"):
+            layers.add(name)
+            name = None
+    if not layers:
+        raise ValueError("%s has no implant or masterslice layers" % path)
+    return layers
+
+
 # ----------------------------------------------------------------------------
 # DEF
 # ----------------------------------------------------------------------------
@@ -473,7 +488,7 @@ def check_layout(report, settings, sizes, design):
 
 
 
-def check_abstract(report, settings, abstract, design):
+def check_abstract(report, settings, abstract, design, device_layers):
     width, height = abstract.size
     die_width = number(settings, "die_width")
     die_height = number(settings, "die_height")
@@ -493,6 +508,13 @@ def check_abstract(report, settings, abstract, design):
                   "%d obstructions and %d pin shapes on %s inside %s%s" %
                   (len(obstructions_inside), len(pins_inside), "-".join(blocked[::len(blocked) - 1]), keepout,
                    (": first %s" % (first[0],)) if first else ""))
+
+    # No cell stands in the keep-out, so no implant either
+    implants_inside = [(layer, box) for layer, box in abstract.obstructions
+                       if layer in device_layers and overlaps(box, keepout)]
+    report.result(not implants_inside, "abstract implants",
+                  "%d device-layer obstructions inside %s%s" %
+                  (len(implants_inside), keepout, (": first %s" % (implants_inside[0],)) if implants_inside else ""))
 
     # Rest of the outline still obstructed
     outline = (0.0, 0.0, width, height)
@@ -554,6 +576,8 @@ def main():
         sizes = read_lef_sizes(glob.glob(os.path.join(arguments.platform, "lef", "*.lef")))
         design = Def(arguments.def_file) if arguments.def_file else None
         abstract = Abstract(arguments.lef) if arguments.lef else None
+        device_layers = read_device_layers(os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef")) \
+            if arguments.lef else set()
     except (OSError, KeyError, AttributeError, ValueError) as error:
         print("FAIL %-22s %s" % ("inputs", error))
         return 1
@@ -561,7 +585,7 @@ def main():
     if design:
         check_layout(report, settings, sizes, design)
     if abstract:
-        check_abstract(report, settings, abstract, design)
+        check_abstract(report, settings, abstract, design, device_layers)
 
     print("%s: %d failed" % ("FAIL" if report.failures else "PASS", report.failures))
     return 1 if report.failures else 0

@@ -3,6 +3,7 @@
 # lef_keepout.py  Reopen the monitor keep-out in the abstract
 # ----------------------------------------------------------------------------
 import argparse
+import os
 import re
 import sys
 
@@ -44,6 +45,25 @@ def read_keepout(path):
 
 
 # ----------------------------------------------------------------------------
+# Device layers from the technology LEF
+# ----------------------------------------------------------------------------
+def read_device_layers(path):
+    layers = []
+    name = None
+    with open(path) as technology:
+        for line in technology:
+            fields = line.replace(";", " ").split()
+            if fields[:1] == ["LAYER"] and len(fields) == 2:
+                name = fields[1]
+            elif fields[:1] == ["TYPE"] and name and fields[1] in ("IMPLANT", "MASTERSLICE"):
+                layers.append(name)
+                name = None
+    if not layers:
+        raise ValueError("%s has no implant or masterslice layers" % path)
+    return layers
+
+
+# ----------------------------------------------------------------------------
 # Rectangles
 # ----------------------------------------------------------------------------
 def subtract(box, hole):
@@ -67,14 +87,24 @@ def main():
     parser.add_argument("abstract")
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--tech", default=os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"),
+                                                       "lef", "asap7_tech_1x_201209.lef"))
     arguments = parser.parse_args()
 
     try:
         placement, holes = read_keepout(arguments.def_file)
+        device_layers = read_device_layers(arguments.tech)
         lines = open(arguments.abstract).read().split("\n")
     except (OSError, ValueError) as error:
         print("FAIL inputs %s" % error)
         return 1
+
+    # The abstract also covers the keep-out with the Vt implants, though no
+    # cell stands there. They are opened over the placement blockage, so that
+    # the chip can place the monitor's own cells.
+    for layer in device_layers:
+        holes.setdefault(layer, []).append(placement)
+    metal_holes = [layer for layer in holes if layer not in device_layers]
 
     output = []
     in_obs = False
@@ -98,15 +128,15 @@ def main():
             continue
         output.append(line)
 
-    missing = sorted(set(holes) - set(split))
+    missing = sorted(set(metal_holes) - set(split))
     if missing:
         print("FAIL no obstruction on %s in %s" % (" ".join(missing), arguments.abstract))
         return 1
     with open(arguments.output, "w") as view:
         view.write("\n".join(output))
-    print("keep-out %s open on %s" % (" ".join(text(value) for value in placement), " ".join(sorted(holes))))
+    print("keep-out %s open on %s" % (" ".join(text(value) for value in placement), " ".join(sorted(split))))
     for name in sorted(split):
-        print("  %-3s %d obstruction rectangles" % (name, split[name]))
+        print("  %-5s %d obstruction rectangles" % (name, split[name]))
     return 0
 
 
