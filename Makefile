@@ -89,7 +89,7 @@ route: $(B)/route.odb
 # ----------------------------------------------------------------------------
 V := $(B)/views
 
-.PHONY: check-abstract check-abstract-fails
+.PHONY: check-abstract check-abstract-fails pin-table
 
 $(B)/final.sig: $(B)/recover.odb FORCE
 	$(call stamp,flow/final.tcl $(FLOW_COMMON) $(B)/recover.odb)
@@ -132,6 +132,10 @@ $(V)/bfr_%.sdc: constraints/bfr_%.sdc $(B)/final/bfr.def $(B)/final/bfr.spef $(V
 
 views: $(VIEW_FILES) check-abstract
 	@ls -l $(V)
+
+# Pin table of the integration notes, from the abstract view
+pin-table: $(V)/bfr.lef scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $(V)/bfr.lef doc/pins.rst
 
 # ----------------------------------------------------------------------------
 # Checks and sign-off
