@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_check.tcl  Clock skew, insertion delay and SRAM clock lead
+# clock_check.tcl  Clock skew, insertion delay and SRAM clock advance
 # ----------------------------------------------------------------------------
 
 set skew_most  35.0
@@ -95,6 +95,16 @@ foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_p
   lappend flop_names [list $value [get_full_name [get_cells -of_objects $pin]]]
 }
 
+# APB clock flip-flops, for their insertion delay only
+set apb_arrivals {}
+foreach pin [all_registers -clock [get_clocks clk_apb] -edge_triggered -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set value [arrival $pin]
+  if {$value ne ""} {
+    lappend apb_arrivals $value
+  }
+}
+
 set sram_arrivals {}
 foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
@@ -114,6 +124,10 @@ lassign [summary $flop_arrivals] count minimum mean maximum
 set skew [expr {$maximum - $minimum}]
 puts [format "  %-34s %6s %8s %8s %8s" "sinks" "count" "min ps" "mean ps" "max ps"]
 puts [format "  %-34s %6d %8.1f %8.1f %8.1f" "clk_core flip-flops" $count $minimum $mean $maximum]
+if {[llength $apb_arrivals]} {
+  lassign [summary $apb_arrivals] apb_count apb_minimum apb_mean apb_maximum
+  puts [format "  %-34s %6d %8.1f %8.1f %8.1f" "clk_apb flip-flops" $apb_count $apb_minimum $apb_mean $apb_maximum]
+}
 puts ""
 
 # Extremes, to find the branches that set the skew
@@ -150,7 +164,13 @@ if {$skew <= $skew_most} {
   puts [format "FAIL skew %.1f ps among %d clk_core flip-flops (at most %.0f)" $skew $count $skew_most]
   incr failures
 }
-puts [format "insertion delay %.1f ps mean, %.1f to %.1f ps" $mean $minimum $maximum]
+puts [format "insertion delay clk_core %.1f ps mean, %.1f to %.1f ps" $mean $minimum $maximum]
+if {[llength $apb_arrivals]} {
+  puts [format "insertion delay clk_apb %.1f ps mean, %.1f to %.1f ps" $apb_mean $apb_minimum $apb_maximum]
+} else {
+  puts "FAIL clk_apb: no flip-flop has a clock arrival"
+  incr failures
+}
 if {![llength $leads]} {
   puts "FAIL SRAM: no SRAM clock pin found"
   incr failures
