@@ -21,6 +21,10 @@ config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
     [os.path.join(platform, "lef", name + ".lef") for name in sram_cells]
 config.macro_resolution_mode = 1
 
+# The kit's reader settings draw the keep-out's placement blockage on a
+# layer of their own, which the kit's layer map lacks, so it is left out
+config.produce_placement_blockages = False
+
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
