@@ -2,63 +2,325 @@
 Reedbed-BFR Integration Notes
 ===============================
 
-1 Hand-off views
+1 Block
+=======
+
+``bfr`` is the beamforming feedback resolver of the access point chip. It is
+delivered as one flat ASAP7 hard macro that holds 16 SRAM macros, with the
+outline of 319.14 x 157.68 um fixed at RTL freeze. ``clk_core`` runs at 690 ps (1.45 GHz) at SS, 0.63 V, 100 C, and
+``clk_apb`` at 5 ns, asynchronous to it. Ports, registers and their
+behaviour are specified in the Reedbed-BFR Interface Specification.
+
+Each figure below names the run that made it, numbered as in the run
+records. Run 05 (commit 154e1ea) is the last whole sign-off run. Run 06
+(commit d5c7d2c) rebuilt the core clock tree. The hand-off views and the
+figures measured for these notes come from the final database of run 06, on
+which no whole sign-off has run yet. The block is not signed off, and its open
+items are listed in ``signoff/pending``. Figures that rest on the SRAMs'
+typical-only views are estimates and are marked so.
+
+2 Hand-off views
 ================
 
-The block is delivered as one flat hard macro named ``bfr``. ``make views``
-builds the views below from the signed-off database.
+``make views`` writes the views below into the ``views`` folder of the flow
+build, which is ``build/flow/views/`` by default (``FLOW_BUILD`` moves it).
+For run 06 they were built from its final database without rerunning a
+layout stage, and the abstract check passed on the LEF view.
 
 .. table:: Hand-off views
 
-   ==================  ===========================================
-   View                File
-   ==================  ===========================================
-   Layout              ``build/views/bfr.gds``
-   Abstract            ``build/views/bfr.lef``
-   Timing, slow        ``build/views/bfr_ss.lib``
-   Timing, fast        ``build/views/bfr_ff.lib``
-   Netlist             ``build/views/bfr.v``
-   Parasitics          ``build/views/bfr.spef``
-   Constraints         ``build/views/bfr_func.sdc``, ``bfr_shift.sdc``
-   ==================  ===========================================
+   =====================  ==============================  ==================================================
+   View                   File                            Contents
+   =====================  ==============================  ==================================================
+   Layout                 ``bfr.gds``                     Cells from the kit's layouts and all wiring, with
+                                                          the 16 SRAMs as empty cells under their cell names
+   Abstract               ``bfr.lef``                     Outline, pins, supply straps on M8 and M9, and
+                                                          obstructions open over the keep-out (section 8)
+   Timing at SS           ``bfr_ss.lib``                  Timing model at SS, 0.63 V, 100 C
+   Timing at FF           ``bfr_ff.lib``                  Timing model at FF, 0.77 V, 0 C
+   Netlist                ``bfr.v``                       Final netlist without supply pins
+   Netlist with supplies  ``bfr_pg.v``                    Final netlist with ``VDD`` and ``VSS``
+   Parasitics             ``bfr.spef``                    Wires extracted from the final layout
+   Constraints            ``bfr_func.sdc``                Functional mode
+   Constraints            ``bfr_shift.sdc``               Scan shift mode
+   =====================  ==============================  ==================================================
 
-The timing views are written one corner per session, from constraints
-without driving cells, so that the fast view carries the fast clock to
-output.
+The timing models are written one corner a session, from the functional
+constraints without the port drivers. ``scan_en`` and ``scan_mode`` are left
+free in them, so that they also hold the scan ports' arcs. They carry each
+clock's insertion delay as clock tree paths. The constraint views source no
+other file. Clocks, uncertainty, derates, budgets, drivers, loads and
+exceptions are written out, and each was read back on the view netlist
+without a warning.
 
-2 Physical
-==========
-
-The outline and the pin sides are fixed at RTL freeze. The report stream
-enters on the west edge, the precoder port leaves on the east edge below the
-monitor keep-out, and APB, scan, clocks and resets are on the south edge.
-The 40 x 40 um area at the northeast corner holds no cells and no routing on
-M1 to M5, and is left for the chip's process and thermal monitor. The block
-uses M1 to M7 for signals. Its supply pins are on the M9 mesh, and the chip's
-bumps should feed that mesh at a pitch of 50 um per rail or finer, as assumed
-in the IR-drop analysis.
-
-3 Clocks and resets
-===================
-
-``clk_core`` runs at 1.45 GHz and ``clk_apb`` at 200 MHz, asynchronous to
-each other. Port budgets assume that the chip launches and captures the
-report stream within 310 ps and the precoder port within 275 ps of the mean
-clock arrival inside the block. Each reset needs a low pulse of at least two
-cycles of its own clock. A core reset can be applied without an APB reset,
-and the other way round, as the interface specification describes.
-
-4 Test
+3 Pins
 ======
 
-Scan shift runs at 100 MHz with both clock ports driven from one source and
-``scan_mode`` and ``scan_en`` at 1. The 16 chains are balanced within one
-flip-flop. Outside test both pins must be tied or driven to 0.
+Pins are placed by interface. The report stream is on the west edge, the
+precoder port on the east edge below the monitor keep-out, and APB, clocks,
+resets and scan on the south edge, with ``clk_core`` near its middle.
+Signals are wired on M1 to M7 only (run 06, final DEF). The tables of this
+section are generated from run 06's LEF view by ``make pin-table``.
 
-5 Software
-==========
+.. include:: pins.rst
 
-Software programs each user's configuration and segment mask in the staging
-registers and commits them before the user's report arrives. A reader of the
-precoder port that needs a tone whole compares the sequence numbers of its
-three words and rereads the tone when they differ.
+4 Clocks
+========
+
+The clocks of the two modes are listed below. Uncertainty is 20 ps for setup
+and 8 ps for hold in both modes. The constraints derate cells and wires by
+5%, and the SRAMs' arcs by 10%.
+
+.. table:: Clocks by mode
+
+   ==============  ==========================  ================================
+   Clock port      Functional                  Scan shift
+   ==============  ==========================  ================================
+   ``clk_core``    690 ps                      10 ns, one source for both ports
+   ``clk_apb``     5 ns, asynchronous          10 ns, one source for both ports
+   ==============  ==========================  ================================
+
+The insertion delay of each clock at its flip-flops is listed below for
+balancing at the chip (run 06, ``make clock-check`` on the final database).
+It is the latest rising arrival at each flip-flop's clock pin, taken from
+the clock port with the constraints' port driver (``BUFx2_ASAP7_75t_R``), on
+the extracted wires and without the 5% derate. The SRAM clock pins are
+clocked ahead of the flip-flops and are not in the table.
+
+.. table:: Insertion delay, run 06
+
+   ==============  ======  ==========  =========  ================
+   Clock           Corner  Flip-flops  Mean (ps)  Range (ps)
+   ==============  ======  ==========  =========  ================
+   ``clk_core``    SS      14,372      209.0      196.8 to 220.3
+   ``clk_core``    FF      14,372      134.3      125.2 to 147.2
+   ``clk_apb``     SS      97          275.0      274.3 to 275.6
+   ``clk_apb``     FF      97          142.8      142.2 to 143.6
+   ==============  ======  ==========  =========  ================
+
+The same check gives a skew of 23.4 ps at SS and 22.0 ps at FF among the
+``clk_core`` flip-flops (run 06). The chip's registers that launch into or
+capture from the block's ports should be clocked level with the mean, since
+the port budgets of section 5 count from it.
+
+5 Port timing
+=============
+
+Port budgets count from the mean clock arrival at the block's registers. The
+constraint views stand for it by the clock pin of one register that lies
+nearest the mean at SS and FF alike (``-reference_pin``), as listed below.
+
+.. table:: Budget references, run 06
+
+   ==========  ==============  ==================================================
+   Mode        Clock           Reference register
+   ==========  ==============  ==================================================
+   Functional  ``clk_core``    ``g_lane[1].u_lane.g_angle[16].stored[6]$_DFFE_PP_``
+   Functional  ``clk_apb``     ``u_bridge.apb_prdata[10]$_DFFE_PP_``
+   Shift       ``clk_shift``   ``g_lane[0].u_lane.matrix[6][2]$_DFFE_PP_``
+   ==========  ==============  ==================================================
+
+An input budget is the latest time after the reference edge at which new
+data may reach the port, and the data must hold until that edge. An output
+budget is the time that the chip's path from the port to its capturing
+register may take, and the output holds until the reference edge. The
+budgets are listed below.
+
+.. table:: Port budgets
+
+   =====================  ============================  =============  ======  ======
+   Interface              Ports                         Clock          Input   Output
+   =====================  ============================  =============  ======  ======
+   Report stream          ``rpt_*``                     ``clk_core``   310 ps  310 ps
+   Precoder port          ``pcd_*``                     ``clk_core``   275 ps  275 ps
+   APB                    ``apb_*``                     ``clk_apb``    2.5 ns  2.5 ns
+   Scan, functional mode  ``scan_in``, ``scan_out``     ``clk_core``   310 ps  310 ps
+   All ports, shift       All but the clock ports       ``clk_shift``  2.0 ns  2.0 ns
+   =====================  ============================  =============  ======  ======
+
+All ports are driven in the constraints by ``BUFx2_ASAP7_75t_R`` and loaded
+with 5 fF. All functional outputs come from flip-flops, and all inputs go to
+flip-flops except ``rpt_tvalid`` and ``pcd_rsp_ready``, which drive the load
+enables of their skid buffers. The reset ports have no budget (section
+6). Run 05's sign-off met all budgets in both modes at SS and FF, with
+setup slack of +11.9 ps at SS and hold slack of +11.8 ps at FF over the
+whole block. On the final database of run 06 the flow's extracted timing
+gives +15.0 ps and +11.5 ps (``make vt-recovery``), which no sign-off run
+has confirmed yet.
+
+6 Resets
+========
+
+``rst_core_n`` and ``rst_apb_n`` are active low. Each is asserted
+asynchronously and released inside the block through a two-stage
+synchronizer on its own clock, and ``rst_core_n`` also through one on
+``clk_apb``. The chip must keep to the rules below.
+
+* Each reset is held low for at least two cycles of its own clock, and that
+  clock must run for the release, which takes two of its edges.
+* Either reset can be asserted alone, at any time.
+* The reset ports carry no port budget. The constraints bound each path
+  from them to one core period (690 ps).
+* In ``scan_mode`` each synchronizer output follows its reset port, and both
+  resets must be held steady while the chains shift.
+
+What each reset does at the ports, including the APB transfers that end with
+``apb_pslverr`` after a core reset, is specified in the Reedbed-BFR Interface
+Specification, section 6. Neither port accepts a transfer while the core is
+in reset, because ``rpt_tready`` and ``pcd_req_ready`` are held low.
+
+7 Scan
+======
+
+All flip-flops but the synchronizers and the two ready flip-flops are scan
+flip-flops in 16 chains, listed below (run 06, scan report of the flow).
+
+.. table:: Scan chains, run 06
+
+   ============  ==========  ===================================================
+   Chains        Length      Contents
+   ============  ==========  ===================================================
+   0             904         ``clk_core`` flip-flops, then one lockup latch
+                             (``scan_lockup_0``, on the ``clk_core`` tree), then
+                             the 93 ``clk_apb`` flip-flops
+   1 to 12       904         ``clk_core`` flip-flops
+   13 to 15      903         ``clk_core`` flip-flops
+   ============  ==========  ===================================================
+
+The chains hold 14,461 flip-flops in run 06. In shift both clock ports are driven from
+one 100 MHz source, ``scan_mode`` and ``scan_en`` are 1, and chain i shifts
+from ``scan_in[i]`` to ``scan_out[i]``. The two clock trees differ in
+insertion delay (section 4), which the lockup latch of chain 0 takes up.
+Only shift is constrained, and capture is not timed as a separate mode. In
+operation ``scan_mode`` and ``scan_en`` must be tied or driven to 0. Each
+``scan_out`` is gated by ``scan_mode`` and reads 0 outside test. The scan
+flush simulation of the final netlist passed on all 16 chains in run 05. It
+has not been run on the netlist of run 06.
+
+8 Monitor keep-out
+==================
+
+The chip's process and thermal monitor is placed in the 40 x 40 um keep-out
+at the northeast corner, from x = 279.14 to 319.14 um and y = 117.68 to
+157.68 um. The block's north and east outline edges bound it. The layers
+inside it are divided as listed below.
+
+.. table:: Layers inside the keep-out
+
+   ============================  ===========================================  ==========================
+   Layers                        Block                                        Chip
+   ============================  ===========================================  ==========================
+   Wells, implants and devices   Nothing                                      Monitor cells
+   M1 to M5, with V0 to V4       Nothing                                      Monitor wiring, entering
+                                                                              across the north and east
+                                                                              edges
+   M6 and M7                     Supply straps and a few signal wires         Nothing
+   M8 and M9                     Supply straps, part of the supply pins       Nothing
+   ============================  ===========================================  ==========================
+
+The LEF view obstructs the whole outline on M1 to M9 and on the Vt implants,
+except the keep-out on M1 to M5 and the implants, and places no pin in it.
+The floorplan check holds the placed design to this (passed in run 05), and
+the abstract check holds the LEF view (passed in run 06). A count of the
+shapes of the GDS view inside the keep-out found none below M6 (run 06).
+The supply grid of the block does not reach below M6 there, and the chip
+brings the monitor's supplies in on M1 to M5. The DRC of the merged layout at
+the chip covers the spacing across the west and south edges of the keep-out.
+
+9 SRAMs
+=======
+
+The 16 SRAMs are the kit's fake RAM macros. The GDS view holds them as empty
+cells under their cell names, placed as in the layout, and the chip merges
+the SRAM layouts into them by cell name. The placements of run 06 are listed
+below, where each bank's macro is ``u_sram.u_macro``. Pairs face each
+other, MY then R0, with their pins in the channel between them.
+
+.. table:: SRAM placement, run 06
+
+   ================================  ===================  =============  =======  ========================================
+   Banks                             Cell                 Size (um)      y (um)   x of origins (um)
+   ================================  ===================  =============  =======  ========================================
+   ``u_rbuf.g_bank[0]`` to ``[3]``   ``fakeram_256x64``   16.72 x 42.00  114.576  1.08, 28.782, 47.52, 75.222
+   ``u_rbuf.g_bank[4]`` to ``[7]``   ``fakeram_256x64``   16.72 x 42.00  71.616   1.08, 28.782, 47.52, 75.222
+   ``u_pmap.g_bank[0]`` to ``[7]``   ``fakeram_256x128``  16.72 x 84.00  72.576   94.986, 121.716, 141.426, 168.156,
+                                                                                  187.866, 214.596, 234.306, 261.036
+   ================================  ===================  =============  =======  ========================================
+
+Sign-off treats the SRAMs as black boxes drawn by their LEF pins. Their pins
+are compared, and spacing and shorts to their LEF metal are checked, but
+nothing inside them. Run 05's DRC found 262 markers inside the SRAM
+outlines, which come from the kit's SRAM abstract. With the SRAMs streamed
+as empty cells, DRC and LVS passed on run 05's database. The merged SRAM
+layouts are checked at the chip.
+
+The SRAMs' Liberty views are typical only (0.7 V, 25 C) and serve at both
+SS and FF. Timing arcs through the SRAMs rest on them and are estimates, and
+so is the slack of any path into or out of an SRAM. The port arcs of the
+timing models pass through no SRAM, because each port meets a flip-flop
+before any SRAM.
+
+10 Power and IR drop
+====================
+
+The supply pins are ``VDD`` and ``VSS``, as vertical straps on M9 and
+horizontal straps on M8 (section 3). The IR analysis fed each rail at bumps
+50 um apart with 16 um pads, each bump feeding the M9 straps under its pad
+as a row of points 2 um apart. The bumps sit on two square grids offset by
+25 um in x and y, centred on the die, as listed below.
+
+.. table:: Bumps assumed by the IR analysis
+
+   =====  =====  ======================  ============================
+   Rail   Bumps  x of centres (um)       y of centres (um)
+   =====  =====  ======================  ============================
+   VDD    21     9.57 + 50 i, i = 0..6   16.34, 66.34, 116.34
+   VSS    18     34.57 + 50 i, i = 0..5  41.34, 91.34, 141.34
+   =====  =====  ======================  ============================
+
+The bump file of the sign-off configuration holds these bumps, and the final
+DEF of run 06 gives the same feed points. The worst static drop was 2.43%
+(17.0 mV) at run 05, an estimate, against 3% per rail. Because the block is
+flat, it takes the whole 3% budget, and none of it is left for chip wiring
+between the bumps and the M9 straps. The chip's bumps must therefore land on
+the straps at this pitch or finer.
+
+The block's power at the typical corner (TT, 0.7 V, 25 C) is listed below.
+All of these figures rest on the SRAMs' views and are estimates.
+
+.. table:: Power at TT
+
+   ===============================  =========  =============================================
+   Figure                           Value      Run and source
+   ===============================  =========  =============================================
+   Total, workload                  156.7 mW   Run 05, sign-off on the bench's workload
+   SRAMs in that total              108.5 mW   Run 05, sign-off, views and stated power
+   Leakage                          2.26 mW    Run 05, sign-off
+   Leakage                          2.22 mW    Run 06, ``make vt-recovery``
+   Leakage of the SRAM views        2.06 mW    Run 06, ``make vt-recovery``
+   Leakage of the standard cells    0.15 mW    Run 06, ``make vt-recovery``
+   ===============================  =========  =============================================
+
+The specification states the SRAMs' power at full clock as 2.0 mW for each
+``fakeram_256x64`` and 3.5 mW for each ``fakeram_256x128``. Sign-off adds
+this stated power to what the SRAMs' views give. The two shares are compared
+below.
+
+.. table:: SRAM power, stated against views
+
+   =================================  ============  ======================================
+   Share of the 16 SRAMs              Value         Run and source
+   =================================  ============  ======================================
+   Stated, 8 x 2.0 mW + 8 x 3.5 mW    44.0 mW       Specification
+   Views, at 690 ps                   64.6 mW       Run 06, flow's power report, estimate
+   Of it, leakage in the views        2.06 mW       Run 06, flow's power report, estimate
+   Both, as signed off                108.5 mW      Run 05, sign-off, estimate
+   =================================  ============  ======================================
+
+The share of the views comes from the power report of the final database of
+run 06 at the default activity, in its SS scene, where the SRAMs keep their
+one typical view. The two views carry the same clock energy (1.345 pJ an edge)
+and leakage (128.9 uW), which make up nearly all of it, so each SRAM counts
+about 4.0 mW in them whatever its size. The 108.5 mW of run 05 holds both
+shares, and the IR analysis therefore counted more SRAM current than the
+stated power alone.
