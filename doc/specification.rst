@@ -419,12 +419,24 @@ typical-only views and are estimates.
 9 Clock tree
 ============
 
-``clk_core`` has one tree for the flip-flops and the SRAM clock pins, built
-with M5 wiring rules, with a clock gate for each lane and one for the edge
+``clk_core`` has one tree for the flip-flops, built of SLVT buffers on M4 to
+M7 from the south pin, with a clock gate for each lane and one for the edge
 estimator (``bfr_clock_gate``, an ICG with its test enable on ``scan_en``).
 The SRAMs' clock pins are clocked 20 to 50 ps ahead of the flip-flops' mean
 arrival and never after it, because their views ask 50 ps of hold on every
 input. The flow's own check holds skew at the flip-flops to 35 ps.
+
+The SRAM clock pins stay off the tree while it is built. Each pin lies at the
+north end of the channel between the two macros of its pair and loads its
+net with 25 fF, so each pair gets a pin buffer in the channel beside its two
+pins and a feed buffer beside the level-2 tree buffer nearest to them, on
+that buffer's input net. The pins then skip three levels of the register
+tree for two buffers and a long wire that carries only one input pin. The
+advance is then mostly cell delay, and scales with the corner as the tree
+does. Both buffers are sized after routing on the extracted wires, for the
+window's middle at SS and FF. A pin buffer at the south end of the channel
+(run 06) left 50 um of wire between it and the pins' 50 fF, about 60 ps alike
+at both corners, and missed the window at FF.
 
 10 Scan
 =======

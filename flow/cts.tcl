@@ -41,11 +41,19 @@ set ::clock_tree_built 1
 # ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
-# Each SRAM pair gets a buffer, halfway between its pins and the nearest tree
-# buffer a few levels above the registers, which feeds it, so that the pins
-# are clocked ahead of the registers by the levels they skip. The register
-# tree keeps its leaves as built. The advance is set on the extracted layout
-# after routing, by the size of each pair's buffer (eco.tcl).
+# The SRAM clock pins sit at the north end of the channel between the two
+# macros of a pair, 85 to 175 um from the level-2 tree buffers, and each
+# loads its net with 25 fF. Driven from the south end of the channel, that
+# load on 50 um of M4 and M5 costs some 60 ps of wire delay, which is alike at
+# both corners, while the levels that the pins skip are cell delay that
+# scales with the corner: the advance then misses at FF. So each pair gets
+# two buffers: a pin buffer at the pins' centroid, in the channel, whose
+# short net carries the 50 fF, and a feed buffer beside the level-2 tree
+# buffer nearest to the pins, driven from the same net, whose long wire
+# carries only the pin buffer's input. The pins then skip three levels of
+# the register tree for two buffers, and the advance is mostly cell delay,
+# which scales with the corner as the tree does. Both buffers are sized on
+# the extracted layout after routing (eco.tcl).
 proc place_cell {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -135,20 +143,20 @@ foreach group $groups {
       set nearest_y $tap_y
     }
   }
-  # The buffer stands part of the way from the pins to its tap, which splits
-  # the wire's delay, that grows with the square of its length
-  set x [expr {$x + $sram_pair_position * ($nearest_x - $x)}]
-  set y [expr {$y + $sram_pair_position * ($nearest_y - $y)}]
   set buffer [place_cell $sram_pair_buffer sram_clkbuf_pair_$index $x $y]
+  set feed [place_cell $sram_feed_buffer sram_clkbuf_feed_$index $nearest_x $nearest_y]
   set net [clock_net sram_clock_pair_$index]
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     [sta::sta_to_db_pin $pin] connect $net
   }
-  [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+  set feed_net [clock_net sram_clock_feed_$index]
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  [$feed findITerm A] connect [[$nearest findITerm A] getNet]
   puts [format "SRAM pair %d: %d pins from %s, %.0f um away" $index [llength $pins] [$nearest getName] \
     [expr {$nearest_distance / 1000.0}]]
-  lappend sram_buffers $buffer
+  lappend sram_buffers $buffer $feed
   incr index
 }
 global_connect

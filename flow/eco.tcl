@@ -26,66 +26,104 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # SRAM clock advance
 # ----------------------------------------------------------------------------
-# Each SRAM pair's buffer is sized on the extracted wires, which a resize
-# keeps, for its own two SRAMs. The aim is the window's middle at SS and FF
-# alike: the size with the least worst distance from it wins.
+# Each SRAM pair's pin and feed buffers are sized on the extracted wires,
+# which a resize keeps, for its own two SRAMs. The aim is the window's middle
+# at SS and FF alike: the pair of sizes with the least worst distance from it
+# wins.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
-set ss_mean [mean_clock_arrival clk_core ss]
-set ff_mean [mean_clock_arrival clk_core ff]
 
 proc pin_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
   if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return 1e9 }
-  expr {($early + $late) / 2}
+  return $late
+}
+
+# The advance is judged as the project's clock check judges it: the latest
+# arrival at each SRAM clock pin against the mean latest arrival at the
+# flip-flops, on nominal delays. Every cell and wire of the clock paths
+# carries the late derate, which divides out. The SRAM buffers leave the
+# flip-flops' mean all but unchanged, so it is taken before they are sized
+# and again for the report.
+set flop_clock_pins {}
+foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+  if {![string match {fakeram*} [get_property [get_cells -of_objects $pin] ref_name]] && \
+      ![string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_clock_pins $pin
+  }
+}
+
+proc measure_flop_mean {} {
+  global flop_clock_pins flop_mean
+  foreach corner {ss ff} {
+    set sum 0.0
+    foreach pin $flop_clock_pins {
+      set sum [expr {$sum + [pin_arrival $pin $corner]}]
+    }
+    set flop_mean($corner) [expr {$sum / [llength $flop_clock_pins]}]
+  }
+}
+
+proc sram_advance {pin corner} {
+  global flop_mean clock_late_derate
+  expr {($flop_mean($corner) - [pin_arrival $pin $corner]) / $clock_late_derate}
 }
 
 # Worst distance of the pins' advance from the window's middle, in half-widths
 proc lead_score {pins} {
-  global ss_mean ff_mean sram_lead_min sram_lead_max
+  global sram_lead_min sram_lead_max
   set middle [expr {($sram_lead_min + $sram_lead_max) / 2.0}]
   set half   [expr {($sram_lead_max - $sram_lead_min) / 2.0}]
   set worst 0
   foreach pin $pins {
-    foreach {corner mean} [list ss $ss_mean ff $ff_mean] {
-      set lead [expr {$mean - [pin_arrival $pin $corner]}]
-      set worst [expr {max($worst, abs($lead - $middle) / $half)}]
+    foreach corner {ss ff} {
+      set worst [expr {max($worst, abs([sram_advance $pin $corner] - $middle) / $half)}]
     }
   }
   return $worst
 }
 
-proc best_master {insts pins} {
+# Sizes of the pin buffer, then the feed buffer, then the pin buffer again,
+# each chosen with the other held
+proc best_masters {insts pins} {
   global sram_size_menu
   foreach inst $insts { $inst setDoNotTouch 0 }
-  set best_score 1e9
-  foreach name $sram_size_menu {
-    set master [[ord::get_db] findMaster $name]
-    foreach inst $insts { $inst swapMaster $master }
-    set score [lead_score $pins]
-    if {$score < $best_score} {
-      set best_score $score
-      set best $master
+  foreach inst [list {*}$insts [lindex $insts 0]] {
+    set best_score 1e9
+    foreach name $sram_size_menu {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      set score [lead_score $pins]
+      if {$score < $best_score} {
+        set best_score $score
+        set best $name
+      }
     }
+    $inst swapMaster [[ord::get_db] findMaster $best]
   }
-  foreach inst $insts {
-    $inst swapMaster $best
-    $inst setDoNotTouch 1
-  }
-  list [$best getName] $best_score
+  foreach inst $insts { $inst setDoNotTouch 1 }
+  list [lmap inst $insts { [$inst getMaster] getName }] $best_score
 }
 
+measure_flop_mean
 puts "SRAM clock advance before: [format %.2f [lead_score $sram_clock_pins]] half-widths from the middle"
 foreach inst [$block getInsts] {
-  if {![string match sram_clkbuf_pair_* [$inst getName]]} continue
+  if {![regexp {^sram_clkbuf_pair_([0-9]+)$} [$inst getName] -> index]} continue
+  set feed [$block findInst sram_clkbuf_feed_$index]
   set net [[$inst findITerm Y] getNet]
   set pins [lmap pin $sram_clock_pins { expr {[[sta::sta_to_db_pin $pin] getNet] eq $net ? $pin : [continue]} }]
-  puts "SRAM clock [$inst getName]: [best_master [list $inst] $pins]"
+  puts "SRAM clock [$inst getName] and [$feed getName]: [best_masters [list $inst $feed] $pins]"
 }
+measure_flop_mean
 foreach pin $sram_clock_pins {
   puts [format "%-44s ahead by %5.1f ps at SS, %5.1f ps at FF" [get_full_name $pin] \
-    [expr {$ss_mean - [pin_arrival $pin ss]}] [expr {$ff_mean - [pin_arrival $pin ff]}]]
+    [sram_advance $pin ss] [sram_advance $pin ff]]
 }
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 0
+
+# Hold buffers on the SRAM write data stand before nets that reach six
+# macros, and their slew at SS can pass the library's limit; repair of slew
+# and load resizes them, and hold is repaired once more after it
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin 0
 
 # Cells that repair left alone are locked, so that only new and resized cells

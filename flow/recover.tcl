@@ -62,6 +62,19 @@ proc cell_slack {cell} {
   return $worst
 }
 
+# A slower cell drives its net more slowly: a swap that brings its output
+# slew within the margin of the library's limit is taken back too
+set slew_ceiling [expr {[sta::max_slew_check_limit] * (1 - $slew_margin / 100.0)}]
+
+proc slew_over {cell} {
+  global slew_ceiling
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $slew_ceiling} { return 1 }
+  }
+  return 0
+}
+
 # ----------------------------------------------------------------------------
 # Swap rounds
 # ----------------------------------------------------------------------------
@@ -86,7 +99,7 @@ foreach threshold $recover_thresholds {
   set undone 0
   foreach entry $swapped {
     lassign $entry cell inst master
-    if {[cell_slack $cell] < $recover_margin} {
+    if {[cell_slack $cell] < $recover_margin || [slew_over $cell]} {
       $inst swapMaster $master
       dict set frozen $inst 1
       incr undone

@@ -132,13 +132,15 @@ set cts_args            [expr {[info exists env(CTS_ARGS)] ? $env(CTS_ARGS) : ""
 set opt_args            [expr {[info exists env(OPT_ARGS)] ? $env(OPT_ARGS) : ""}]
 set sram_lead_min       20
 set sram_lead_max       50
+set clock_late_derate   1.05
 # SRAM clock pins are hung on the tree in pairs, each pair's pins within
-# this reach (um) of each other, by one buffer that stands halfway between
-# the pins and the level-2 tree buffer that feeds it (cts.tcl). Its size is
-# chosen after routing from the menu below (eco.tcl).
+# this reach (um) of each other, by a pin buffer at the pins and a feed
+# buffer beside the level-2 tree buffer nearest to them, driven from the same
+# net (cts.tcl). Their sizes are chosen after routing from the menu below
+# (eco.tcl).
 set sram_pair_reach     30
-set sram_pair_buffer    BUFx16f_ASAP7_75t_SL
-set sram_pair_position  0.5
+set sram_pair_buffer    BUFx4_ASAP7_75t_SL
+set sram_feed_buffer    BUFx4_ASAP7_75t_SL
 set sram_tap_level      2
 set sram_size_menu      {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL
                          BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
@@ -148,6 +150,7 @@ set apb_delay_limit     40
 set apb_balance_margin  15
 set setup_margin        5
 set hold_margin         10
+set slew_margin         10
 
 # ----------------------------------------------------------------------------
 # Routing, fill and recovery
