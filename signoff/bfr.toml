@@ -55,10 +55,21 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, chains and the scan output gating are added after synthesis"
 
+# ----------------------------------------------------------------------------
+# Registers that the register-by-register comparison cannot pair
+# ----------------------------------------------------------------------------
+# The comparison from free start states finds the column rotator's tie bits
+# and real outputs apart from the RTL; the equivalence job, which starts from
+# reset, proves the final netlist equal to the RTL at every register and
+# output. The two disagree only on states outside what reset reaches.
+[[retimed]]
+registers = ["u_rot.real_down", "u_rot.out_data"]
+reason    = "the register comparison starts from free states; from reset the equivalence job proves these registers equal to the RTL"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from the clk_apb tree to the clk_core tree"
+reason = "lockup latch where a scan chain passes from the clk_core tree to the clk_apb tree"
 
 # ----------------------------------------------------------------------------
 # Crossings
