@@ -12,20 +12,18 @@ outline of 319.14 x 157.68 um fixed at RTL freeze. ``clk_core`` runs at 690 ps (
 behaviour are specified in the Reedbed-BFR Interface Specification.
 
 Each figure below names the run that made it, numbered as in the run
-records. Run 05 (commit 154e1ea) is the last whole sign-off run. Run 06
-(commit d5c7d2c) rebuilt the core clock tree. The hand-off views and the
-figures measured for these notes come from the final database of run 06, on
-which no whole sign-off has run yet. The block is not signed off, and its open
-items are listed in ``signoff/pending``. Figures that rest on the SRAMs'
-typical-only views are estimates and are marked so.
+records. Run 07 (commit 843bb28) is the whole sign-off run that signed the
+block off. The hand-off views and the figures measured for these notes come
+from its final database. Figures that rest on the SRAMs' typical-only views
+are estimates and are marked so.
 
 2 Hand-off views
 ================
 
 ``make views`` writes the views below into the ``views`` folder of the flow
 build, which is ``build/flow/views/`` by default (``FLOW_BUILD`` moves it).
-For run 06 they were built from its final database without rerunning a
-layout stage, and the abstract check passed on the LEF view.
+For run 07 they were built from its final database, and the abstract check
+passed on the LEF view.
 
 .. table:: Hand-off views
 
@@ -59,8 +57,8 @@ without a warning.
 Pins are placed by interface. The report stream is on the west edge, the
 precoder port on the east edge below the monitor keep-out, and APB, clocks,
 resets and scan on the south edge, with ``clk_core`` near its middle.
-Signals are wired on M1 to M7 only (run 06, final DEF). The tables of this
-section are generated from run 06's LEF view by ``make pin-table``.
+Signals are wired on M1 to M7 only (run 07, final DEF). The tables of this
+section are generated from run 07's LEF view by ``make pin-table``.
 
 .. include:: pins.rst
 
@@ -81,25 +79,26 @@ and 8 ps for hold in both modes. The constraints derate cells and wires by
    ==============  ==========================  ================================
 
 The insertion delay of each clock at its flip-flops is listed below for
-balancing at the chip (run 06, ``make clock-check`` on the final database).
+balancing at the chip (run 07, ``make clock-check`` on the final database).
 It is the latest rising arrival at each flip-flop's clock pin, taken from
 the clock port with the constraints' port driver (``BUFx2_ASAP7_75t_R``), on
 the extracted wires and without the 5% derate. The SRAM clock pins are
 clocked ahead of the flip-flops and are not in the table.
 
-.. table:: Insertion delay, run 06
+.. table:: Insertion delay, run 07
 
    ==============  ======  ==========  =========  ================
    Clock           Corner  Flip-flops  Mean (ps)  Range (ps)
    ==============  ======  ==========  =========  ================
-   ``clk_core``    SS      14,372      209.0      196.8 to 220.3
-   ``clk_core``    FF      14,372      134.3      125.2 to 147.2
-   ``clk_apb``     SS      97          275.0      274.3 to 275.6
-   ``clk_apb``     FF      97          142.8      142.2 to 143.6
+   ``clk_core``    SS      14,372      206.7      195.3 to 215.9
+   ``clk_core``    FF      14,372      133.6      125.4 to 141.4
+   ``clk_apb``     SS      97          274.8      274.1 to 275.5
+   ``clk_apb``     FF      97          142.7      142.0 to 143.6
    ==============  ======  ==========  =========  ================
 
-The same check gives a skew of 23.4 ps at SS and 22.0 ps at FF among the
-``clk_core`` flip-flops (run 06). The chip's registers that launch into or
+The same check gives a skew of 20.7 ps at SS and 16.0 ps at FF among the
+``clk_core`` flip-flops, and the SRAM clock pins 40.8 to 48.5 ps ahead of
+their mean at SS and 20.3 to 28.8 ps at FF (run 07). The chip's registers that launch into or
 capture from the block's ports should be clocked level with the mean, since
 the port budgets of section 5 count from it.
 
@@ -110,14 +109,14 @@ Port budgets count from the mean clock arrival at the block's registers. The
 constraint views stand for it by the clock pin of one register that lies
 nearest the mean at SS and FF alike (``-reference_pin``), as listed below.
 
-.. table:: Budget references, run 06
+.. table:: Budget references, run 07
 
    ==========  ==============  ==================================================
    Mode        Clock           Reference register
    ==========  ==============  ==================================================
-   Functional  ``clk_core``    ``g_lane[1].u_lane.g_angle[16].stored[6]$_DFFE_PP_``
-   Functional  ``clk_apb``     ``u_bridge.apb_prdata[10]$_DFFE_PP_``
-   Shift       ``clk_shift``   ``g_lane[0].u_lane.matrix[6][2]$_DFFE_PP_``
+   Functional  ``clk_core``    ``u_regs.commit_seg_hi[3][12]$_SDFFE_PP0P_``
+   Functional  ``clk_apb``     ``u_bridge.apb_pready$_DFFE_PP_``
+   Shift       ``clk_shift``   ``u_unpack.ring[4][41]$_DFFE_PP_``
    ==========  ==============  ==================================================
 
 An input budget is the latest time after the reference edge at which new
@@ -142,11 +141,9 @@ All ports are driven in the constraints by ``BUFx2_ASAP7_75t_R`` and loaded
 with 5 fF. All functional outputs come from flip-flops, and all inputs go to
 flip-flops except ``rpt_tvalid`` and ``pcd_rsp_ready``, which drive the load
 enables of their skid buffers. The reset ports have no budget (section
-6). Run 05's sign-off met all budgets in both modes at SS and FF, with
-setup slack of +11.9 ps at SS and hold slack of +11.8 ps at FF over the
-whole block. On the final database of run 06 the flow's extracted timing
-gives +15.0 ps and +11.5 ps (``make vt-recovery``), which no sign-off run
-has confirmed yet.
+6). Run 07's sign-off met all budgets in both modes at SS and FF, with
+setup slack of +16.2 ps at SS and hold slack of +11.9 ps at FF over the
+whole block.
 
 6 Resets
 ========
@@ -173,9 +170,9 @@ in reset, because ``rpt_tready`` and ``pcd_req_ready`` are held low.
 ======
 
 All flip-flops but the synchronizers and the two ready flip-flops are scan
-flip-flops in 16 chains, listed below (run 06, scan report of the flow).
+flip-flops in 16 chains, listed below (run 07, scan report of the flow).
 
-.. table:: Scan chains, run 06
+.. table:: Scan chains, run 07
 
    ============  ==========  ===================================================
    Chains        Length      Contents
@@ -187,15 +184,14 @@ flip-flops in 16 chains, listed below (run 06, scan report of the flow).
    13 to 15      903         ``clk_core`` flip-flops
    ============  ==========  ===================================================
 
-The chains hold 14,461 flip-flops in run 06. In shift both clock ports are driven from
+The chains hold 14,461 flip-flops in run 07. In shift both clock ports are driven from
 one 100 MHz source, ``scan_mode`` and ``scan_en`` are 1, and chain i shifts
 from ``scan_in[i]`` to ``scan_out[i]``. The two clock trees differ in
 insertion delay (section 4), which the lockup latch of chain 0 takes up.
 Only shift is constrained, and capture is not timed as a separate mode. In
 operation ``scan_mode`` and ``scan_en`` must be tied or driven to 0. Each
 ``scan_out`` is gated by ``scan_mode`` and reads 0 outside test. The scan
-flush simulation of the final netlist passed on all 16 chains in run 05. It
-has not been run on the netlist of run 06.
+flush simulation of the final netlist passed on all 16 chains in run 07.
 
 8 Monitor keep-out
 ==================
@@ -220,9 +216,9 @@ inside it are divided as listed below.
 
 The LEF view obstructs the whole outline on M1 to M9 and on the Vt implants,
 except the keep-out on M1 to M5 and the implants, and places no pin in it.
-The floorplan check holds the placed design to this (passed in run 05), and
-the abstract check holds the LEF view (passed in run 06). A count of the
-shapes of the GDS view inside the keep-out found none below M6 (run 06).
+The floorplan check holds the placed design to this, and the abstract check
+holds the LEF view (both passed in run 07). A count of the
+shapes of the GDS view inside the keep-out found none below M6 (run 07).
 The supply grid of the block does not reach below M6 there, and the chip
 brings the monitor's supplies in on M1 to M5. The DRC of the merged layout at
 the chip covers the spacing across the west and south edges of the keep-out.
@@ -232,11 +228,11 @@ the chip covers the spacing across the west and south edges of the keep-out.
 
 The 16 SRAMs are the kit's fake RAM macros. The GDS view holds them as empty
 cells under their cell names, placed as in the layout, and the chip merges
-the SRAM layouts into them by cell name. The placements of run 06 are listed
+the SRAM layouts into them by cell name. The placements of run 07 are listed
 below, where each bank's macro is ``u_sram.u_macro``. Pairs face each
 other, MY then R0, with their pins in the channel between them.
 
-.. table:: SRAM placement, run 06
+.. table:: SRAM placement, run 07
 
    ================================  ===================  =============  =======  ========================================
    Banks                             Cell                 Size (um)      y (um)   x of origins (um)
@@ -251,8 +247,8 @@ Sign-off treats the SRAMs as black boxes drawn by their LEF pins. Their pins
 are compared, and spacing and shorts to their LEF metal are checked, but
 nothing inside them. Run 05's DRC found 262 markers inside the SRAM
 outlines, which come from the kit's SRAM abstract. With the SRAMs streamed
-as empty cells, DRC and LVS passed on run 05's database. The merged SRAM
-layouts are checked at the chip.
+as empty cells, DRC and LVS passed in run 07. The merged SRAM layouts are
+checked at the chip.
 
 The SRAMs' Liberty views are typical only (0.7 V, 25 C) and serve at both
 SS and FF. Timing arcs through the SRAMs rest on them and are estimates, and
@@ -279,8 +275,8 @@ as a row of points 2 um apart. The bumps sit on two square grids offset by
    =====  =====  ======================  ============================
 
 The bump file of the sign-off configuration holds these bumps, and the final
-DEF of run 06 gives the same feed points. The worst static drop was 2.43%
-(17.0 mV) at run 05, an estimate, against 3% per rail. Because the block is
+DEF of run 07 gives the same feed points. The worst static drop was 1.85% on
+VDD and 2.28% (16.0 mV) on VSS in run 07, an estimate, against 3% per rail. Because the block is
 flat, it takes the whole 3% budget, and none of it is left for chip wiring
 between the bumps and the M9 straps. The chip's bumps must therefore land on
 the straps at this pitch or finer.
@@ -293,12 +289,11 @@ All of these figures rest on the SRAMs' views and are estimates.
    ===============================  =========  =============================================
    Figure                           Value      Run and source
    ===============================  =========  =============================================
-   Total, workload                  156.7 mW   Run 05, sign-off on the bench's workload
-   SRAMs in that total              108.5 mW   Run 05, sign-off, views and stated power
-   Leakage                          2.26 mW    Run 05, sign-off
-   Leakage                          2.22 mW    Run 06, ``make vt-recovery``
-   Leakage of the SRAM views        2.06 mW    Run 06, ``make vt-recovery``
-   Leakage of the standard cells    0.15 mW    Run 06, ``make vt-recovery``
+   Total, workload                  155.4 mW   Run 07, sign-off on the bench's workload
+   SRAMs in that total              108.5 mW   Run 07, sign-off, views and stated power
+   Leakage                          2.22 mW    Run 07, sign-off
+   Leakage of the SRAM views        2.06 mW    Run 07, ``make vt-recovery``
+   Leakage of the standard cells    0.12 mW    Run 07, ``make vt-recovery``
    ===============================  =========  =============================================
 
 The specification states the SRAMs' power at full clock as 2.0 mW for each
@@ -312,15 +307,14 @@ below.
    Share of the 16 SRAMs              Value         Run and source
    =================================  ============  ======================================
    Stated, 8 x 2.0 mW + 8 x 3.5 mW    44.0 mW       Specification
-   Views, at 690 ps                   64.6 mW       Run 06, flow's power report, estimate
-   Of it, leakage in the views        2.06 mW       Run 06, flow's power report, estimate
-   Both, as signed off                108.5 mW      Run 05, sign-off, estimate
+   Views, on the workload             64.5 mW       Run 07, sign-off, estimate
+   Of it, leakage in the views        2.06 mW       Run 07, ``make vt-recovery``, estimate
+   Both, as signed off                108.5 mW      Run 07, sign-off, estimate
    =================================  ============  ======================================
 
-The share of the views comes from the power report of the final database of
-run 06 at the default activity, in its SS scene, where the SRAMs keep their
-one typical view. The two views carry the same clock energy (1.345 pJ an edge)
-and leakage (128.9 uW), which make up nearly all of it, so each SRAM counts
-about 4.0 mW in them whatever its size. The 108.5 mW of run 05 holds both
-shares, and the IR analysis therefore counted more SRAM current than the
+The share of the views is the sum over the 16 SRAMs of sign-off's power by
+instance on the workload (run 07), where the SRAMs keep their one typical
+view. The two views carry the same clock energy (1.345 pJ an edge) and
+leakage (128.9 uW), which make up nearly all of it, so each SRAM counts about
+4.0 mW in them whatever its size. The 108.5 mW of run 07 holds both shares, and the IR analysis therefore counted more SRAM current than the
 stated power alone.

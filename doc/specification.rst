@@ -2,6 +2,9 @@
 Reedbed-BFR Beamforming Feedback Resolver
 =========================================
 
+:Version: 1.0
+:Block: ``bfr``
+
 1 Design
 ========
 
@@ -411,9 +414,9 @@ The expected drop follows from the power. The macros draw 44 mW, and the
 logic is estimated at 60 to 80 mW, so the block draws 100 to 120 mW over
 about 0.05 mm2, or 2.0 to 2.4 W/mm2. At 1.6 W/mm2 such a grid fed under the
 pads dropped 1.3% on this kit, so the mesh is expected to drop about 2%,
-within the 3% limit. Sign-off on the workload's activity (run 05) measured
-156.7 mW, of which the SRAMs' views and stated power give 108.5 mW, and a
-worst static drop of 2.43% (17.0 mV). Both figures rest on the SRAMs'
+within the 3% limit. Sign-off on the workload's activity (run 07) measured
+155.4 mW, of which the SRAMs' views and stated power give 108.5 mW, and a
+worst static drop of 2.28% (16.0 mV) on VSS and 1.85% on VDD. Both figures rest on the SRAMs'
 typical-only views and are estimates.
 
 9 Clock tree
@@ -456,7 +459,10 @@ control are mapped to RVT, and the arithmetic to LVT with SLVT only where a
 path needs it. After closure a scripted stage swaps cells to higher Vt by
 slack on the routed database until RVT is at least 35% and SLVT at most 32%
 of standard cells by count, taps, fill and decap aside. Leakage is reported at
-TT for the recovered database, which is the one signed off.
+TT for the recovered database, which is the one signed off. In run 07 the
+stage left RVT at 65.9% and SLVT at 11.7%, and sign-off gives 2.22 mW of
+leakage at TT, of which the SRAM views hold 2.06 mW (an estimate) and the
+standard cells 0.12 mW.
 
 12 Size
 =======

@@ -38,11 +38,17 @@ wires for the window's middle at both corners.
    Insertion delay, mean, FF            not recorded         134.3 ps
    Skew at the flip-flops, SS           39.6 ps              23.4 ps
    Skew at the flip-flops, FF           19.0 ps              22.0 ps
-   SRAM advance, SS                     58 to 76 ps          18.4 to 44.1 ps
-   SRAM advance, FF                     23 to 36 ps          1.1 to 18.4 ps
+   SRAM advance, SS                     58 to 76 ps          8.9 to 44.1 ps
+   SRAM advance, FF                     23 to 36 ps          -17.3 to 18.4 ps
    Setup, flow, after ECO               not recorded         +18.3 ps
    Hold, flow, after ECO                not recorded         +11.5 ps
    ===================================  ===================  ===================
+
+The SRAM advance of run 06 above is the full range of the clock check's
+table, read again for run 07. An earlier version of this record took it from
+the first failing line at each corner alone (18.4 to 44.1 ps at SS, 1.1 to
+18.4 ps at FF), and the trial figures below were read the same way, so they
+are not full ranges.
 
 .. table:: Trials on one placement (own clock check, final database)
 

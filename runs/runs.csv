@@ -15,3 +15,8 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 05,154e1ea,2,final,8.9,0.0,12.4,0,0,,205014,flow timing after ECO and recovery
 05,154e1ea,2,signoff,11.9,0.0,11.8,0,262,13595,89453,whole sign-off run; drc 262 M4.S.2 inside the SRAM abstracts
 06,d5c7d2c,2,eco,18.3,0.0,11.5,0,0,,,flow timing after the ECO stage; own clock check skew 23.4 ps SS and 22.0 ps FF; SRAM clock advance misses at FF; no whole sign-off run
+06,d5c7d2c,2,signoff,17.1,0.0,12.0,0,0,13315,,whole sign-off run without --record; failed electrical (21 hold buffers over slew at SS) and rtl (52 u_rot registers from free states) and record
+07,843bb28,2,detail_place,19.9,0.0,2.1,,,,93640,flow timing
+07,843bb28,2,cts,10.8,0.0,9.9,,,,94889,flow timing; SRAM pairs on pin and feed buffers
+07,843bb28,2,final,14.4,0.0,11.9,0,0,,202133,flow timing after ECO and recovery; cells include fill and taps
+07,843bb28,2,signoff,16.2,0.0,11.9,0,0,13245,86448,whole sign-off run with --record: SIGNOFF PASS; cells are standard cells without taps and fill

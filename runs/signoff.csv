@@ -1,17 +1,17 @@
 name,figure,value
 bfr,bench_lanes,2
 bfr,bench_report_cycles,1024
-bfr,cell_area_um2,13594.8
+bfr,cell_area_um2,13245.4
 bfr,core_area_um2,49296.7
 bfr,die_area_um2,50322
 bfr,excepted_endpoints,3814
 bfr,exceptions,10
-bfr,hold_slack_ns,0.011844
+bfr,hold_slack_ns,0.011875
 bfr,lane_cycles_per_tone,32
 bfr,max_delays_ns,0.69
 bfr,period_ns,0.69
-bfr,power_mw,156.705
-bfr,setup_slack_ns,0.011917
-bfr,synth_cells,78313
-bfr,timed_endpoints,61457
-bfr,wire_length_um,595076
+bfr,power_mw,155.385
+bfr,setup_slack_ns,0.016178
+bfr,synth_cells,78325
+bfr,timed_endpoints,61469
+bfr,wire_length_um,583532
