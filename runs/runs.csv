@@ -20,3 +20,4 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 07,843bb28,2,cts,10.8,0.0,9.9,,,,94889,flow timing; SRAM pairs on pin and feed buffers
 07,843bb28,2,final,14.4,0.0,11.9,0,0,,202133,flow timing after ECO and recovery; cells include fill and taps
 07,843bb28,2,signoff,16.2,0.0,11.9,0,0,13245,86448,whole sign-off run with --record: SIGNOFF PASS; cells are standard cells without taps and fill
+09,310f7e4,2,signoff,16.2,0.0,11.9,0,0,13245,86448,release: make signoff from a clean clone (SIGNOFF PASS with 29 passed) then signoff --release
