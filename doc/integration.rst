@@ -245,7 +245,7 @@ other, MY then R0, with their pins in the channel between them.
 
 Sign-off treats the SRAMs as black boxes drawn by their LEF pins. Their pins
 are compared, and spacing and shorts to their LEF metal are checked, but
-nothing inside them. Run 05's DRC found 262 markers inside the SRAM
+nothing inside them. Run 05's DRC (commit 154e1ea) found 262 markers inside the SRAM
 outlines, which come from the kit's SRAM abstract. With the SRAMs streamed
 as empty cells, DRC and LVS passed in run 07. The merged SRAM layouts are
 checked at the chip.

@@ -213,12 +213,12 @@ request is checked, as follows.
 
 .. table:: Response of a map read
 
-   ===============================================  ==========  =========
-   Condition                                        Data        ``err``
-   ===============================================  ==========  =========
-   Map of u valid, 3 ``start`` <= a <= 3 ``end`` + 2   Map word    0
-   Map of u not valid, or a outside that range      0           1
-   ===============================================  ==========  =========
+   ===================================================  ==========  =========
+   Condition                                            Data        ``err``
+   ===================================================  ==========  =========
+   Map of u valid, 3 ``start`` <= a <= 3 ``end`` + 2    Map word    0
+   Map of u not valid, or a outside that range          0           1
+   ===================================================  ==========  =========
 
 Here ``start`` and ``end`` are the tone range of the user's last completed
 report, as in ``MAP_INFO``. An address of 192 or more is always outside the
@@ -260,23 +260,23 @@ The registers are listed below. All reset to 0 on a core reset.
 
 .. table:: Register map
 
-   ==================  =============  ======  ==============================================
-   Address             Name           Access  Fields
-   ==================  =============  ======  ==============================================
-   0x000               ``ID``         RO      31:16 identifier 0xBF01, 3:0 lane count
-   0x008               ``ERR_STATUS`` W1C     7:0 report of user u dropped
-   0x00C               ``DONE_STATUS`` W1C    7:0 map of user u completed
-   0x010               ``IRQ_ENABLE`` RW      7:0 error enables, 15:8 completion enables
-   0x014               ``MAP_VALID``  RO      7:0 map of user u valid
-   0x018               ``COMMIT``     WO      7:0 copy staging of user u into committed
-   0x100 + 0x10 u      ``USER_CFG``   RW      0 enable, 2:1 codebook, 3 bandwidth mode
-   0x104 + 0x10 u      ``SEG_LO``     RW      31:0 segment starts at tones 0 to 31
-   0x108 + 0x10 u      ``SEG_HI``     RW      31:0 segment starts at tones 32 to 63
-   0x10C + 0x10 u      ``MAP_INFO``   RO      5:0 start, 13:8 end, 19:16 seq, 24 valid
-   0x200 + 0x10 u      ``USER_CFG_C`` RO      committed copy of ``USER_CFG``
-   0x204 + 0x10 u      ``SEG_LO_C``   RO      committed copy of ``SEG_LO``
-   0x208 + 0x10 u      ``SEG_HI_C``   RO      committed copy of ``SEG_HI``
-   ==================  =============  ======  ==============================================
+   ==================  ===============  ======  ==============================================
+   Address             Name             Access  Fields
+   ==================  ===============  ======  ==============================================
+   0x000               ``ID``           RO      31:16 identifier 0xBF01, 3:0 lane count
+   0x008               ``ERR_STATUS``   W1C     7:0 report of user u dropped
+   0x00C               ``DONE_STATUS``  W1C     7:0 map of user u completed
+   0x010               ``IRQ_ENABLE``   RW      7:0 error enables, 15:8 completion enables
+   0x014               ``MAP_VALID``    RO      7:0 map of user u valid
+   0x018               ``COMMIT``       WO      7:0 copy staging of user u into committed
+   0x100 + 0x10 u      ``USER_CFG``     RW      0 enable, 2:1 codebook, 3 bandwidth mode
+   0x104 + 0x10 u      ``SEG_LO``       RW      31:0 segment starts at tones 0 to 31
+   0x108 + 0x10 u      ``SEG_HI``       RW      31:0 segment starts at tones 32 to 63
+   0x10C + 0x10 u      ``MAP_INFO``     RO      5:0 start, 13:8 end, 19:16 seq, 24 valid
+   0x200 + 0x10 u      ``USER_CFG_C``   RO      committed copy of ``USER_CFG``
+   0x204 + 0x10 u      ``SEG_LO_C``     RO      committed copy of ``SEG_LO``
+   0x208 + 0x10 u      ``SEG_HI_C``     RO      committed copy of ``SEG_HI``
+   ==================  ===============  ======  ==============================================
 
 ``USER_CFG``, ``SEG_LO`` and ``SEG_HI`` are staging registers. Writing 1 to
 bit u of ``COMMIT`` copies all three of user u into the committed copies in

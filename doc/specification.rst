@@ -53,25 +53,25 @@ module for each.
 
 .. table:: Units
 
-   =====================  =================  ==============================================  ===========================
-   Unit                   Module             Function                                        Rate
-   =====================  =================  ==============================================  ===========================
-   Ingress                ``bfr_ingress``    Skid buffer, header check, beat count,          1 beat per cycle
-                                             buffer states and descriptors
-   Report buffers         ``bfr_rbuf``       8 ``bfr_sram_256x64``, one report per user      1 word per cycle
-   Unpacker               ``bfr_unpack``     Extracts 26 codes a tone, converts them to       faster than the lanes
-                                             table indices, tags the tone
-   Lanes                  ``bfr_lane``       Givens and phase sequence, with angle tables    1 tone per 32 cycles each
-   Tone FIFO              ``bfr_tone_fifo``  Holds tones in band order for their phase
-   Edge estimator         ``bfr_edge``       Inner products at a segment start, CORDIC       1 column per 2 cycles
-   Phase accumulator      ``bfr_phase_acc``  16 phases, read, add and write in one cycle     1 update per cycle
-   Column rotator         ``bfr_col_rot``    Multiplies each column by its phase             4 elements per cycle
-   Merger                 ``bfr_merge``      Packs a tone into 3 words, owns map state       1 word per cycle
-   Precoder maps          ``bfr_pmap``       8 ``bfr_sram_256x128``                          1 word per cycle
-   Precoder port          ``bfr_pcd``        Request check, bank select, response FIFO       1 word per cycle
-   Bridge and registers   ``bfr_apb_bridge``, Four-phase handshake into ``clk_core``,
-                          ``bfr_regs``       user table, segment lists, status
-   =====================  =================  ==============================================  ===========================
+   =====================  ===================  ==============================================  ===========================
+   Unit                   Module               Function                                        Rate
+   =====================  ===================  ==============================================  ===========================
+   Ingress                ``bfr_ingress``      Skid buffer, header check, beat count,          1 beat per cycle
+                                               buffer states and descriptors
+   Report buffers         ``bfr_rbuf``         8 ``bfr_sram_256x64``, one report per user      1 word per cycle
+   Unpacker               ``bfr_unpack``       Extracts 26 codes a tone, converts them to      faster than the lanes
+                                               table indices, tags the tone
+   Lanes                  ``bfr_lane``         Givens and phase sequence, with angle tables    1 tone per 32 cycles each
+   Tone FIFO              ``bfr_tone_fifo``    Holds tones in band order for their phase
+   Edge estimator         ``bfr_edge``         Inner products at a segment start, CORDIC       1 column per 2 cycles
+   Phase accumulator      ``bfr_phase_acc``    16 phases, read, add and write in one cycle     1 update per cycle
+   Column rotator         ``bfr_col_rot``      Multiplies each column by its phase             4 elements per cycle
+   Merger                 ``bfr_merge``        Packs a tone into 3 words, owns map state       1 word per cycle
+   Precoder maps          ``bfr_pmap``         8 ``bfr_sram_256x128``                          1 word per cycle
+   Precoder port          ``bfr_pcd``          Request check, bank select, response FIFO       1 word per cycle
+   Bridge and registers   ``bfr_apb_bridge``   Four-phase handshake into ``clk_core``,
+                          and ``bfr_regs``     user table, segment lists, status
+   =====================  ===================  ==============================================  ===========================
 
 2.2 Tones and tags
 ------------------
@@ -369,7 +369,8 @@ was 326.16 x 162.00 um, for 15,400 um2 of standard cells. It was fixed from
 the measured area of the placed two-lane design at RTL freeze, as 319.14 x
 157.68 um (50,322 um2). With 13,196 um2 of standard cells and taps and
 16,854 um2 of macros, the core less the 40 x 40 um keep-out is then 63.0%
-utilized, as the floorplan check measured on the placed design of run 05.
+utilized, as the floorplan check measured on the placed design of run 05 (commit 154e1ea), and 63.1% on that of run 07
+(commit 843bb28).
 
 7.2 Regions
 -----------
@@ -414,7 +415,7 @@ The expected drop follows from the power. The macros draw 44 mW, and the
 logic is estimated at 60 to 80 mW, so the block draws 100 to 120 mW over
 about 0.05 mm2, or 2.0 to 2.4 W/mm2. At 1.6 W/mm2 such a grid fed under the
 pads dropped 1.3% on this kit, so the mesh is expected to drop about 2%,
-within the 3% limit. Sign-off on the workload's activity (run 07) measured
+within the 3% limit. Sign-off on the workload's activity (run 07, commit 843bb28) measured
 155.4 mW, of which the SRAMs' views and stated power give 108.5 mW, and a
 worst static drop of 2.28% (16.0 mV) on VSS and 1.85% on VDD. Both figures rest on the SRAMs'
 typical-only views and are estimates.
@@ -438,7 +439,7 @@ tree for two buffers and a long wire that carries only one input pin. The
 advance is then mostly cell delay, and scales with the corner as the tree
 does. Both buffers are sized after routing on the extracted wires, for the
 window's middle at SS and FF. A pin buffer at the south end of the channel
-(run 06) left 50 um of wire between it and the pins' 50 fF, about 60 ps alike
+(run 06, commit d5c7d2c) left 50 um of wire between it and the pins' 50 fF, about 60 ps alike
 at both corners, and missed the window at FF.
 
 10 Scan
@@ -459,8 +460,8 @@ control are mapped to RVT, and the arithmetic to LVT with SLVT only where a
 path needs it. After closure a scripted stage swaps cells to higher Vt by
 slack on the routed database until RVT is at least 35% and SLVT at most 32%
 of standard cells by count, taps, fill and decap aside. Leakage is reported at
-TT for the recovered database, which is the one signed off. In run 07 the
-stage left RVT at 65.9% and SLVT at 11.7%, and sign-off gives 2.22 mW of
+TT for the recovered database, which is the one signed off. In run 07 (commit
+843bb28) the stage left RVT at 65.9% and SLVT at 11.7%, and sign-off gives 2.22 mW of
 leakage at TT, of which the SRAM views hold 2.06 mW (an estimate) and the
 standard cells 0.12 mW.
 

@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run 07: SRAM clock pins driven from their channel, closure
-=========================================================
+==========================================================
 
 1 What was run
 ==============
@@ -9,8 +9,9 @@ Run 06's final database (flow of commit d5c7d2c) was rebuilt with ``make
 final`` (THREADS=8) and the sign-off command ran on it whole, once, without
 ``--record``. It failed three checks. Four trials at THREADS=8 on run 06's
 placement then rebuilt the SRAM clock taps, the ECO stage and the Vt recovery
-stage, each judged by the project's clock check and by sign-off's
-``electrical`` and ``slack`` checks alone. The fixes landed in commits 061afc2
+stage. The first was judged by the ECO stage's size search alone, the other
+three by the project's clock check and by sign-off's ``electrical`` and
+``slack`` checks run alone. The fixes landed in commits 061afc2
 and 843bb28.
 
 Run 07 is a clean clone of commit 843bb28: ``make final`` (THREADS=8), then
@@ -71,22 +72,23 @@ advance as the clock check does (latest arrival, flip-flop mean, nominal
 delays). Before, it took the mean of early and late arrivals under the 5%
 derate, which read 3 to 6 ps lower than the check.
 
-.. table:: Trials on run 06's placement (clock check on the final database)
+.. table:: Trials on run 06's placement (clock check on the final database, second row from the ECO stage's search)
 
-   ==============================================  ============  ============
-   SRAM taps                                       Ahead at SS   Ahead at FF
-   ==============================================  ============  ============
-   Run 06: one buffer south of the channel         8.9 to 44.1   -17.3 to 18.4
-   Pin buffer at the pins, feed halfway to a       11.5 at best  8.6 at best
-   level-2 buffer, fed from its output (one pair)
-   Feed beside the level-2 buffer, on its input    40.8 to 51.2  19.9 to 31.9
+   ==============================================  ==============  ===============
+   SRAM taps                                       Ahead at SS     Ahead at FF
+   ==============================================  ==============  ===============
+   Run 06: one buffer south of the channel         8.9 to 44.1     -17.3 to 18.4
+   Pin buffer at the pins, feed halfway to a       14.7 at most    8.6 at most
+   level-2 buffer, on its output (two pairs)
+   Feed beside the level-2 buffer, on its input    40.8 to 51.2    19.9 to 31.9
    net, sized on the derated mean
-   Same, sized as the check measures (run 07)      40.8 to 48.5  20.3 to 28.8
-   ==============================================  ============  ============
+   Same, sized as the check measures (run 07)      40.8 to 48.5    20.3 to 28.8
+   ==============================================  ==============  ===============
 
-The second trial was read from the ECO's size search on one pair and stopped
-there: two buffers after the level-2 buffer cost more than the levels they
-skip. The narrowest margin of run 07 is 0.3 ps, on ``u_rbuf.g_bank[0]`` at
+The second trial was read from a search of all size pairs on two SRAM pairs
+(``u_pmap.g_bank[0]`` and ``[1]``, best 8.6 ps ahead at FF, and
+``u_rbuf.g_bank[0]`` and ``[1]``, best 1.3 ps) and stopped there. Two
+buffers after the level-2 buffer cost more than the three levels they skip. The narrowest margin of run 07 is 0.3 ps, on ``u_rbuf.g_bank[0]`` at
 FF, the pair farthest (174 um) from its level-2 buffer.
 
 Slew of hold buffers
@@ -107,12 +109,15 @@ RTL comparison of the column rotator
 The ``rtl`` check compares next states register by register from matching
 free start states. It found ``u_rot.real_down`` and the real halves of
 ``u_rot.out_data`` apart from the RTL. The equivalence job, which starts from
-reset, proves the same final netlist equal to the RTL (``make equivalence``
-on the flow of commit 061afc2: ``Verdict: EQUIVALENT (exit 0)``), so the two
-disagree only on states that reset never reaches. The sign-off
-configuration lists the two registers under ``[[retimed]]`` with that
-reason. The ``rtl`` check then passed alone (7 of 7), with 833 of 45,293
-compare points resting on random cycles.
+reset, proves the final netlist equal to the RTL: ``make equivalence`` ended
+with a proof and exit 0 on the trial database of the new SRAM clock taps,
+before commit 061afc2, and again inside ``make ci`` on commit 310f7e4, whose
+netlist is run 07's. The synthesized netlist is the same in all of them. The
+two checks therefore disagree only on states that reset never reaches. The
+sign-off configuration lists the two registers under ``[[retimed]]`` with
+that reason. The ``rtl`` check then passed alone (7 of 7) on the trial
+database, with 833 of 45,293 compare points resting on random cycles, and
+passed in run 07.
 
 Record
 ------

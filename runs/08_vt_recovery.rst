@@ -85,22 +85,20 @@ synchronizers. No cell moved down in Vt.
 
 .. table:: SLVT cells after the stage, by unit and slack at SS, run 07
 
-   ====================  =====  ======  ==========  ==========  ======  ===========
-   Unit                  SLVT   Clock   Under 15    15 to 30    Over    Share of
-                                        ps          ps          30 ps   unit
-   ====================  =====  ======  ==========  ==========  ======  ===========
-   Lane arrays           2,734  2       7           2,688       37      10.1%
-   ``u_edge``            4,006  1       0           3,816       189     24.8%
-   ``u_rot``             1,825  0       0           1,679       146     15.5%
-   ``u_unpack``          867    0       0           850         17      13.4%
-   Other control         300    1       0           280         19      1.2%
-   Clock tree            394    394     0           0           0       97.8%
-   Block                 10,126 398     7           9,313       408     11.7%
-   ====================  =====  ======  ==========  ==========  ======  ===========
+   ====================  ======  =====  ===========  ===========  ==========  =============
+   Unit                  SLVT    Clock  Under 15 ps  15 to 30 ps  Over 30 ps  Share of unit
+   ====================  ======  =====  ===========  ===========  ==========  =============
+   Lane arrays           2,734   2      7            2,688        37          10.1%
+   ``u_edge``            4,006   1      0            3,816        189         24.8%
+   ``u_rot``             1,825   0      0            1,679        146         15.5%
+   ``u_unpack``          867     0      0            850          17          13.4%
+   Other control         300     1      0            280          19          1.2%
+   Clock tree            394     394    0            0            0           97.8%
+   Block                 10,126  398    7            9,313        408         11.7%
+   ====================  ======  =====  ===========  ===========  ==========  =============
 
 The clock tree's 394 SLVT buffers stay by design (the specification's clock
-tree section). The 7 cells
-under 15 ps would cut a path under the margin. The 9,313 cells of 15 to 30
+tree section). The 7 cells under 15 ps would cut a path under the margin. The 9,313 cells of 15 to 30
 ps were under the last threshold and never tried. Swapped alone, 5,775 of
 them keep the margin, an upper bound because swaps on one path add up. The
 408 cells over 30 ps rose above the threshold after their round, when swaps

@@ -16,8 +16,13 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 05,154e1ea,2,signoff,11.9,0.0,11.8,0,262,13595,89453,whole sign-off run; drc 262 M4.S.2 inside the SRAM abstracts
 06,d5c7d2c,2,eco,18.3,0.0,11.5,0,0,,,flow timing after the ECO stage; own clock check skew 23.4 ps SS and 22.0 ps FF; SRAM clock advance misses at FF; no whole sign-off run
 06,d5c7d2c,2,signoff,17.1,0.0,12.0,0,0,13315,,whole sign-off run without --record; failed electrical (21 hold buffers over slew at SS) and rtl (52 u_rot registers from free states) and record
+07,trial,2,eco,,,,,,,,trial on run 06's placement: pin buffer at the pins and feed halfway to a level-2 buffer; ECO size search on two pairs at best 8.6 ps ahead at FF; stopped
+07,trial,2,signoff electrical and slack only,18.2,0.0,11.9,0,,,,trial on run 06's placement: feed beside a level-2 buffer sized on the derated mean; clock check 40.8-51.2 ps SS and 19.9-31.9 ps FF; electrical failed (6 hold buffers over slew)
+07,trial,2,signoff electrical and slack only,16.2,0.0,11.9,0,,,,trial on run 06's placement: sized as the clock check measures; clock check passed; electrical failed (6 hold buffers over slew after Vt recovery)
+07,trial,2,signoff electrical and slack only,16.2,0.0,11.9,0,,,,trial on run 06's placement: recovery with the slew guard; electrical and slack passed (the flow of commit 061afc2)
 07,843bb28,2,detail_place,19.9,0.0,2.1,,,,93640,flow timing
 07,843bb28,2,cts,10.8,0.0,9.9,,,,94889,flow timing; SRAM pairs on pin and feed buffers
 07,843bb28,2,final,14.4,0.0,11.9,0,0,,202133,flow timing after ECO and recovery; cells include fill and taps
 07,843bb28,2,signoff,16.2,0.0,11.9,0,0,13245,86448,whole sign-off run with --record: SIGNOFF PASS; cells are standard cells without taps and fill
+08,843bb28,2,recover,14.4,0.0,11.9,,,,86448,Vt recovery of run 07: RVT 57.0 to 65.9% and SLVT 16.2 to 11.7%; standard cell leakage 150.3 to 119.3 uW at TT; setup 14.7 to 14.4 ps
 09,310f7e4,2,signoff,16.2,0.0,11.9,0,0,13245,86448,release: make signoff from a clean clone (SIGNOFF PASS with 29 passed) then signoff --release

@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from lef_keepout import read_device_layers
+
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -57,21 +59,6 @@ def read_lef_sizes(paths):
             elif macro and len(fields) >= 4 and fields[0] == "SIZE":
                 sizes[macro] = (float(fields[1]), float(fields[3]))
     return sizes
-
-
-def read_device_layers(path):
-    layers = set()
-    name = None
-    for line in open(path):
-        fields = line.replace(";", " ").split()
-        if fields[:1] == ["LAYER"] and len(fields) == 2:
-            name = fields[1]
-        elif fields[:1] == ["TYPE"] and name and fields[1] in ("IMPLANT", "MASTERSLICE"):
-            layers.add(name)
-            name = None
-    if not layers:
-        raise ValueError("%s has no implant or masterslice layers" % path)
-    return layers
 
 
 # ----------------------------------------------------------------------------
@@ -576,7 +563,7 @@ def main():
         sizes = read_lef_sizes(glob.glob(os.path.join(arguments.platform, "lef", "*.lef")))
         design = Def(arguments.def_file) if arguments.def_file else None
         abstract = Abstract(arguments.lef) if arguments.lef else None
-        device_layers = read_device_layers(os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef")) \
+        device_layers = set(read_device_layers(os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef"))) \
             if arguments.lef else set()
     except (OSError, KeyError, AttributeError, ValueError) as error:
         print("FAIL %-22s %s" % ("inputs", error))
