@@ -165,18 +165,62 @@ beat is set, once for each dropped report.
 3.4 Buffering and order
 -----------------------
 
-Each user has one report buffer. A report for a user whose buffer still holds
-an unresolved report waits at its header beat until that buffer is free. The
-header and at most one more beat are taken into the port's two-entry boundary
-buffer before ``rpt_tready`` falls. This holds the whole stream. The order in which complete
-reports of different users are resolved is free. Two reports of one user are
-resolved in stream order, and the later one replaces the earlier one's map.
+Each user has one report buffer. With ``CTRL.DROP_BUSY`` at 0, a report for
+a user whose buffer is busy (section 3.5) waits at its header beat until that
+buffer is free. The header and at most one more beat are taken into the
+port's two-entry boundary buffer before ``rpt_tready`` falls. This holds the
+whole stream. With ``DROP_BUSY`` at 1 such a report is dropped instead, as
+section 3.5 states. The order in which complete reports of different users
+are resolved is free. Two reports of one user are resolved in stream order,
+and the later one replaces the earlier one's map.
 
 The configuration that serves a report is the user's committed configuration
 in the cycle in which its header is checked. The header is checked as it
 leaves the boundary buffer, at the earliest one cycle after it was taken from
 the stream, and for a held header once the user's buffer is free. Later
 commits do not change a report whose header has been checked.
+
+3.5 Reports for a busy user
+---------------------------
+
+A user's buffer report is the user's last report that was taken into its
+report buffer, good or bad. A report dropped as busy is never a buffer
+report. The buffer report's end is the clock edge on which its ``rpt_tlast``
+beat is transferred, and its event is the bit that it sets in
+``DONE_STATUS`` (a good report, once its map is complete) or in
+``ERR_STATUS`` (a report dropped by section 3.3). A header of the same user
+finds the buffer busy as follows.
+
+.. table:: Busy buffer as seen at the ports
+
+   ============================================================  ==============
+   Header of the user's next report                              Buffer
+   ============================================================  ==============
+   Transferred on the edge right after the buffer report's end   Busy
+   Checked after the buffer report's event bit is set            Free
+   Between the two                                               Either
+   ============================================================  ==============
+
+With ``DROP_BUSY`` at 0 a header that finds the buffer busy is held, and
+with ``DROP_BUSY`` at 1 it is dropped. A report dropped as busy is taken off
+the stream up to and including its ``rpt_tlast`` beat, with ``rpt_tready``
+as for a report that is written. It sets the bit of its user in
+``ERR_STATUS`` once, within two cycles of its header check. It
+writes nothing into the report buffer and changes neither the buffer's state
+nor the resolution of the buffer report, whose map comes out exactly as
+without the dropped report. Reports of other users pass as usual, and the
+stream is not held for a busy user. Every report sets exactly one of its
+user's ``DONE_STATUS`` and ``ERR_STATUS`` bits.
+
+A report takes ``DROP_BUSY`` as the core sees it in the cycle of its header
+check. A write to ``CTRL`` takes effect in the core before ``apb_pready`` of
+its transfer, and a report whose header is checked in that same cycle takes
+the value from before the write. A header held while ``DROP_BUSY`` is 0 is
+checked again in every cycle, and is dropped in the first cycle in which the
+core sees ``DROP_BUSY`` at 1 while the buffer is still busy. The decision on
+a report holds until its ``rpt_tlast`` beat. Clearing ``DROP_BUSY`` while a
+dropped report drains does not turn its remaining beats into a new report,
+and setting it while a report is written does not drop that report.
 
 4 Precoder port
 ===============
@@ -263,7 +307,8 @@ The registers are listed below. All reset to 0 on a core reset.
    ==================  ===============  ======  ==============================================
    Address             Name             Access  Fields
    ==================  ===============  ======  ==============================================
-   0x000               ``ID``           RO      31:16 identifier 0xBF01, 3:0 lane count
+   0x000               ``ID``           RO      31:16 identifier 0xBF01, 7:4 revision, 3:0 lane count
+   0x004               ``CTRL``         RW      0 ``DROP_BUSY``
    0x008               ``ERR_STATUS``   W1C     7:0 report of user u dropped
    0x00C               ``DONE_STATUS``  W1C     7:0 map of user u completed
    0x010               ``IRQ_ENABLE``   RW      7:0 error enables, 15:8 completion enables
@@ -277,6 +322,11 @@ The registers are listed below. All reset to 0 on a core reset.
    0x204 + 0x10 u      ``SEG_LO_C``     RO      committed copy of ``SEG_LO``
    0x208 + 0x10 u      ``SEG_HI_C``     RO      committed copy of ``SEG_HI``
    ==================  ===============  ======  ==============================================
+
+The revision in ``ID`` is 1. Release 1.0 reads 0 there and has no ``CTRL``,
+so that 0x004 ends with ``apb_pslverr`` 1 there. ``CTRL.DROP_BUSY`` selects
+what happens to a report for a busy user (section 3.5). The other bits of
+``CTRL`` are reserved.
 
 ``USER_CFG``, ``SEG_LO`` and ``SEG_HI`` are staging registers. Writing 1 to
 bit u of ``COMMIT`` copies all three of user u into the committed copies in
@@ -309,7 +359,12 @@ Requests that meet on one resource have the outcomes below.
    Commit in the cycle a header of that user is checked   The report takes the committed copy as it was before the commit
    Staging write while a report of that user runs         No effect on the report
    Map read while the same map starts a rebuild           The read sees the state of the cycle it is checked in
-   Report of a user whose buffer is busy                  Held at its header, stream stalls
+   Report of a user whose buffer is busy, DROP_BUSY 0     Held at its header, stream stalls
+   Report of a user whose buffer is busy, DROP_BUSY 1     Dropped, ``ERR_STATUS`` bit set, stream not held
+   ``CTRL`` write in the cycle a header is checked        The report takes ``DROP_BUSY`` as before the write
+   ``DROP_BUSY`` set while a header is held               Header dropped in the first cycle the core sees 1
+   ``DROP_BUSY`` cleared while a dropped report drains    The rest of the report is still dropped
+   ``DROP_BUSY`` set while a report is written            The report is written as usual
    Complete reports of different users waiting            Resolved in a free order, no gap needed
    ====================================================  ============================================
 
