@@ -8,6 +8,7 @@ PYTHON     ?= python3
 export FLOW_BUILD LANES
 
 include tools/tools.mk
+include tools/eco.mk
 include tools/sim.mk
 include scripts/checks.mk
 
@@ -161,16 +162,20 @@ check-abstract-fails: $(V)/bfr.lef
 	perl -0pe 's/(\n  OBS\b.*?\n\s*LAYER M3 ;\n)/$$1     RECT  300 130 310 140 ;\n/s' $(V)/bfr.lef > $(B)/broken.lef
 	$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --lef $(B)/broken.lef,$(B)/broken_lef.txt,^FAIL abstract keep-out)
 
-signoff: views
+signoff: views eco-views
 	$(MAKE) checks
+	$(MAKE) eco-checks
 	signoff run signoff/bfr.toml -D flow=$(patsubst $(CURDIR)/%,%,$(B))
+	signoff run signoff/bfr_eco.toml -D eco=$(patsubst $(CURDIR)/%,%,$(E))
 
 # ----------------------------------------------------------------------------
 # Integration gates
 # ----------------------------------------------------------------------------
 # A constraint that matches nothing shows as a warning of the timer in the log
-route-gate: $(B)/route.odb
-	$(PNR) scripts/route_gate.tcl > $(B)/route_gate.log 2>&1; status=$$?; \
+GATE_STAGE ?= route
+
+route-gate: $(B)/$(GATE_STAGE).odb
+	GATE_STAGE=$(GATE_STAGE) $(PNR) scripts/route_gate.tcl > $(B)/route_gate.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|OPEN|ROUTE)' $(B)/route_gate.log; \
 	if grep -E 'STA-[0-9]+.*(not found|does nothing|there is no clock)' $(B)/route_gate.log; then \
 	  echo "FAIL constraints: an SDC line matches nothing"; exit 1; fi; \
@@ -207,6 +212,94 @@ equivalence: $(B)/final/bfr.def
 # turned into its complement
 equivalence-fails: $(B)/final/bfr.def
 	$(call run_equivalence_fails,$(B)/final/bfr.v)
+
+# ----------------------------------------------------------------------------
+# Release 1.1: functional ECO on the 1.0 database
+# ----------------------------------------------------------------------------
+# The sources of 1.0 stay as they are. The change is a set of patches in eco/,
+# applied to a copy under the build folder.
+ECO_BUILD   ?= $(CURDIR)/build/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+
+$(ECO_BUILD)/src.sig: FORCE
+	$(call stamp,$(ECO_PATCHES) $(RTL_DEPS) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*))
+
+$(ECO_SRC)/applied.txt: $(ECO_BUILD)/src.sig
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	  echo $$patch >> $@.new; \
+	done
+	mv $@.new $@
+
+eco-src: $(ECO_SRC)/applied.txt
+
+E       := $(ECO_BUILD)
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+# Later stages of the change run the 1.0 rules on the ECO's folder, with its
+# final DEF taken as made
+ECO_MAKE = $(MAKE) --no-print-directory -o $(E)/final/bfr.def FLOW_BUILD=$(E)
+
+.PHONY: eco-synth eco eco-final eco-views eco-checks eco-equivalence eco-route-gate eco-function eco-signoff
+
+$(E)/synth.sig: $(ECO_SRC)/applied.txt FORCE
+	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk)
+
+$(E)/synth/bfr.v: $(E)/synth.sig
+	@mkdir -p $(E)/synth
+	$(ECO_SYNTH) $(E)/synth constraints/bfr_func.sdc $(ECO_RTL) > $(E)/synth/synth.log 2>&1 \
+	  || (tail -20 $(E)/synth/synth.log; false)
+
+eco-synth: $(E)/synth/bfr.v
+
+# Target netlist: the new synthesis with the scan structure of the database
+$(E)/target.sig: $(E)/synth/bfr.v $(B)/final/bfr.def FORCE
+	$(call stamp,$(E)/synth/bfr.v $(B)/final/bfr.v scripts/eco_target.py)
+
+$(E)/target.v: $(E)/target.sig
+	$(PYTHON) scripts/eco_target.py --layout $(B)/final/bfr.v --synth $(E)/synth/bfr.v --out $@
+
+# The change on the routed 1.0 database, to the final DEF and views
+$(E)/functional.sig: $(E)/target.v FORCE
+	$(call stamp,flow/eco_functional.tcl $(FLOW_COMMON) $(E)/target.v $(B)/final/bfr.def $(B)/scan_chains.txt)
+
+$(E)/final/bfr.def: $(E)/functional.sig
+	ECO_BUILD=$(E) $(PNR) flow/eco_functional.tcl > $(E)/functional.log 2>&1 \
+	  || (tail -20 $(E)/functional.log; false)
+	@grep -E '^eco: (the new|round|setup)' $(E)/functional.log
+
+eco: $(E)/final/bfr.def
+
+eco-final: eco
+	$(ECO_MAKE) final
+
+eco-views: eco
+	$(ECO_MAKE) views
+
+eco-equivalence: eco
+	$(ECO_MAKE) RTL_FILES="$(ECO_RTL)" equivalence
+
+eco-route-gate: eco
+	GATE_NAME=bfr_eco $(ECO_MAKE) GATE_STAGE=final/bfr route-gate
+
+eco-function: eco-src
+	signoff run signoff/bfr_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+# Own checks on the ECO database. The bump feed points must be those of 1.0,
+# since the change leaves the grid alone.
+eco-checks: eco-views
+	$(ECO_MAKE) CHECK_DIR=build/checks/eco BUMPS_FILE=$(E)/bfr.bumps.toml checks
+	cmp $(E)/bfr.bumps.toml signoff/bfr.bumps.toml
+	$(PYTHON) scripts/check_floorplan.py $(E)/final/bfr.def
+
+eco-signoff: eco-checks
+	signoff run signoff/bfr_eco.toml -D eco=$(patsubst $(CURDIR)/%,%,$(E))
 
 # No protocol model: the block's crossings are synchronizers and a handshake
 model:

@@ -6,7 +6,9 @@
 # signoff/pending lists the miss. A constraint that matches nothing is caught
 # by the make recipe from this run's log.
 source [file join [file dirname [info script]] .. flow settings.tcl]
-open_stage route
+set gate_stage [expr {[info exists env(GATE_STAGE)] ? $env(GATE_STAGE) : "route"}]
+set gate_name  [expr {[info exists env(GATE_NAME)] ? $env(GATE_NAME) : "bfr"}]
+open_stage $gate_stage
 set ::clock_tree_built 1
 read_constraints
 add_shift_mode
@@ -28,10 +30,10 @@ if {[file exists $pending_file]} {
 }
 
 proc verdict {name passed detail {pending_key ""}} {
-  global failures pending
+  global failures pending gate_name
   if {$passed} {
     puts "PASS $name: $detail"
-  } elseif {$pending_key ne "" && [regexp -line "^bfr:$pending_key" $pending]} {
+  } elseif {$pending_key ne "" && [regexp -line "^$gate_name:$pending_key" $pending]} {
     puts "OPEN $name: $detail (listed in signoff/pending)"
   } else {
     puts "FAIL $name: $detail"

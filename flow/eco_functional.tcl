@@ -1,0 +1,338 @@
+# ----------------------------------------------------------------------------
+# eco_functional.tcl  Functional change on the routed 1.0 database
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] settings.tcl]
+set eco_dir   $env(ECO_BUILD)
+set start_dir $build_dir
+
+read_kit
+read_db $start_dir/final/bfr.odb
+set_wire_values
+set_dont_use $dont_use
+if {[llength $opt_args]} {
+  set_opt_config {*}$opt_args
+}
+set ::clock_tree_built 1
+read_constraints
+add_shift_mode
+
+# Extraction and notes go to the ECO's own folder
+set build_dir $eco_dir
+extract_wires
+set before_setup [sta::worst_slack -max]
+set before_hold  [sta::worst_slack -min]
+
+# ----------------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set before {}
+set touch_flags {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getPlacementStatus]]
+  dict set touch_flags [$inst getName] [$inst isDoNotTouch]
+}
+
+proc is_fill {master} {
+  expr {[string match FILLER* $master] || [string match DECAP* $master]}
+}
+
+# ----------------------------------------------------------------------------
+# New netlist
+# ----------------------------------------------------------------------------
+# The router keeps every cell and wire that still serves, and removes the
+# gates that the new cones replace
+follow_edits
+set changed_nets [update_netlist $eco_dir/target.v]
+puts "eco: the new netlist changed $changed_nets nets"
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set removed {}
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed [list $name [lindex $state 0]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# New flip-flops: scan cells, clock leaves and chains
+# ----------------------------------------------------------------------------
+# Each new flip-flop goes into a different one of the shortest chains, after
+# the member nearest to it whose clock comes from the clk_core tree without a
+# gate, and takes that member's clock leaf and scan enable
+proc ungated_core_leaf {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk_core"} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+set chains {}
+set report [open $start_dir/scan_chains.txt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^chain ([0-9]+) length} $line -> chain]} {
+    dict set chains $chain {}
+  } elseif {[regexp {^\s+(\S+)\s+(\S+)$} $line -> name clock]} {
+    dict lappend chains $chain [list $name $clock]
+  }
+}
+close $report
+set shortest [tcl::mathfunc::min {*}[lmap {chain members} $chains { llength $members }]]
+set free_chains [lmap {chain members} $chains { expr {[llength $members] == $shortest ? $chain : [continue]} }]
+
+set new_flops {}
+foreach inst $added {
+  if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+    lappend new_flops $inst
+  }
+}
+if {[llength $new_flops] > [llength $free_chains]} {
+  puts "FAIL eco: [llength $new_flops] new flip-flops for [llength $free_chains] chains of $shortest"
+  exit 1
+}
+
+set db [ord::get_db]
+set scan_added {}
+foreach flop $new_flops {
+  lassign [$flop getLocation] fx fy
+  set best ""
+  set best_distance 1e18
+  foreach chain $free_chains {
+    set members [dict get $chains $chain]
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+      lassign [lindex $members $index] name clock
+      lassign [lindex $members [expr {$index + 1}]] next_name next_clock
+      if {$clock ne "clk_core" || $next_clock ne "clk_core"} continue
+      set member [$block findInst $name]
+      if {![ungated_core_leaf [[$member findITerm CLK] getNet]]} continue
+      lassign [$member getLocation] mx my
+      set distance [expr {abs($mx - $fx) + abs($my - $fy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $chain $index]
+      }
+    }
+  }
+  lassign $best chain index
+  set members [dict get $chains $chain]
+  set member [$block findInst [lindex $members $index 0]]
+  set next [$block findInst [lindex $members [expr {$index + 1}] 0]]
+
+  # Plain cell to scan cell of the same size, under the same name
+  set name [$flop getName]
+  regexp {^DFFHQN(x[0-9])_ASAP7_75t_([A-Z]+)$} [[$flop getMaster] getName] -> size vt
+  set connections {}
+  foreach pin {D QN} {
+    lappend connections $pin [[$flop findITerm $pin] getNet]
+  }
+  set location [$flop getLocation]
+  odb::dbInst_destroy $flop
+  set scan [odb::dbInst_create $block [$db findMaster SDFH${size}_ASAP7_75t_$vt] $name]
+  $scan setLocation {*}$location
+  $scan setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm CLK] connect [[$member findITerm CLK] getNet]
+  [$scan findITerm SE] connect [[$member findITerm SE] getNet]
+
+  # Into the chain between the member and the next one
+  set next_si [$next findITerm SI]
+  set chain_net [$next_si getNet]
+  $next_si disconnect
+  [$scan findITerm SI] connect $chain_net
+  $next_si connect [[$scan findITerm QN] getNet]
+
+  dict set chains $chain [linsert $members [expr {$index + 1}] [list $name clk_core]]
+  set free_chains [lsearch -all -inline -not -exact $free_chains $chain]
+  lappend scan_added $scan
+  puts "eco: $name into chain $chain after [$member getName], clock [[[$member findITerm CLK] getNet] getName]"
+}
+set added [concat [lmap inst $added { expr {$inst in $new_flops ? [continue] : $inst} }] $scan_added]
+global_connect
+
+set report [open $eco_dir/scan_chains.txt w]
+dict for {chain members} $chains {
+  puts $report "chain $chain length [llength $members]"
+  foreach member $members {
+    puts $report "  [lindex $member 0] [lindex $member 1]"
+  }
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Placement, routing and repair
+# ----------------------------------------------------------------------------
+# Cells of the start stay where they are and keep their size; repair may
+# size the new cells and buffer any net
+set held {}
+set fill_before {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[is_fill $master]} {
+    lappend fill_before [list [$inst getName] $master [$inst getOrient] {*}[$inst getLocation] \
+      [$inst getPlacementStatus]]
+    continue
+  }
+  $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# Fill of the start comes back wherever no new cell stands, and only the gaps
+# beside new cells get new fill, so that the rest of the layout keeps its
+# fill and its Vt implants as they were
+proc restore_fill {} {
+  global block fill_before fill_cells before
+  set occupied {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_fill [$master getName]]} {
+      odb::dbInst_destroy $inst
+      continue
+    }
+    if {[dict exists $before [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set db [ord::get_db]
+  set kept 0
+  foreach entry $fill_before {
+    lassign $entry name master_name orient x y status
+    set master [$db findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $occupied $y]} {
+      foreach span [dict get $occupied $y] {
+        if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr kept
+  }
+  filler_placement -prefix ECO_FILL_ $fill_cells
+  global_connect
+  puts "eco: [llength $fill_before] fill cells at the start, $kept kept"
+}
+
+proc route_change {round} {
+  global eco_dir drt_iterations
+  set result [follow_edits]
+  puts "eco: round $round placed: $result"
+  restore_fill
+  set result [follow_edits -detailed -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter $drt_iterations -output_drc $eco_dir/eco_drc_$round.rpt -verbose 0]]
+  puts "eco: round $round routed: $result"
+  extract_wires
+  puts [format "eco: round %d setup %.1f, hold %.1f" $round [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Repair reads wires from global routing, since it cannot rebuild the
+# extracted ones of a net it changes. Those estimates make the tight scan
+# shift paths look short of hold, so hold is repaired only where the
+# extracted layout misses it.
+route_change 1
+for {set round 2} {$round <= 3} {incr round} {
+  set hold_missed [expr {[sta::worst_slack -min] < 0}]
+  if {[sta::worst_slack -max] >= $setup_margin && !$hold_missed} break
+  report_checks -path_delay max -digits 1 -fields {fanout cap slew}
+
+  # Repair finds no room while the fill stands
+  foreach inst [$block getInsts] {
+    if {[is_fill [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin
+  if {$hold_missed} {
+    repair_timing -hold -hold_margin 0
+  }
+  route_change $round
+}
+global_route -end_incremental
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+dict for {name flag} $touch_flags {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch $flag
+  }
+}
+
+puts [format "eco: setup %.1f -> %.1f, hold %.1f -> %.1f" \
+  $before_setup [sta::worst_slack -max] $before_hold [sta::worst_slack -min]]
+note_timing eco_functional
+
+# ----------------------------------------------------------------------------
+# Change lists
+# ----------------------------------------------------------------------------
+set file [open $eco_dir/changes.txt w]
+foreach entry [lsort -index 0 $removed] {
+  lassign $entry name master
+  puts $file "[expr {[is_fill $master] ? "removed_fill" : "removed"}] $name $master"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    if {![is_fill $master]} {
+      puts $file "added $name $master"
+    }
+    continue
+  }
+  lassign [dict get $before $name] old_master x y
+  lassign [$inst getLocation] new_x new_y
+  if {$old_master ne $master} {
+    puts $file "resized $name $old_master $master"
+  }
+  if {$x != $new_x || $y != $new_y} {
+    puts $file "moved $name $master"
+  }
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Final database, netlists, parasitics and abstract
+# ----------------------------------------------------------------------------
+set final_dir $eco_dir/final
+file mkdir $final_dir
+write_def $final_dir/bfr.def
+write_verilog $final_dir/bfr.v
+write_verilog -include_pwr_gnd $final_dir/bfr_pg.v
+write_db $final_dir/bfr.odb
+write_spef $final_dir/bfr.spef
+write_abstract_lef -bloat_occupied_layers $final_dir/bfr_abstract.lef
+
+report_checks -path_delay max -digits 1 > $final_dir/setup.txt
+report_checks -path_delay min -digits 1 > $final_dir/hold.txt
+report_power -scene ss > $final_dir/power.txt
