@@ -267,7 +267,7 @@ $(E)/target.v: $(E)/target.sig
 
 # The change on the routed 1.0 database, to the final DEF and views
 $(E)/functional.sig: $(E)/target.v FORCE
-	$(call stamp,flow/eco_functional.tcl $(FLOW_COMMON) $(E)/target.v $(B)/final/bfr.def $(B)/scan_chains.txt)
+	$(call stamp,flow/eco_functional.tcl tools/eco_layout.tcl $(FLOW_COMMON) $(E)/target.v $(B)/final/bfr.def $(B)/scan_chains.txt)
 
 $(E)/final/bfr.def: $(E)/functional.sig
 	ECO_BUILD=$(E) $(PNR) flow/eco_functional.tcl > $(E)/functional.log 2>&1 \

@@ -2,6 +2,7 @@
 # eco_functional.tcl  Functional change on the routed 1.0 database
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
+source $project_dir/tools/eco_layout.tcl
 set eco_dir   $env(ECO_BUILD)
 set start_dir $build_dir
 
@@ -43,8 +44,8 @@ proc is_fill {master} {
 # ----------------------------------------------------------------------------
 # The router keeps every cell and wire that still serves, and removes the
 # gates that the new cones replace
-follow_edits
-set changed_nets [update_netlist $eco_dir/target.v]
+eco_follow_edits
+set changed_nets [eco_take_netlist $eco_dir/target.v]
 puts "eco: the new netlist changed $changed_nets nets"
 
 set added {}
@@ -243,11 +244,11 @@ proc restore_fill {} {
 
 proc route_change {round} {
   global eco_dir drt_iterations
-  set result [follow_edits]
+  set result [eco_follow_edits]
   puts "eco: round $round placed: $result"
   restore_fill
-  set result [follow_edits -detailed -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter $drt_iterations -output_drc $eco_dir/eco_drc_$round.rpt -verbose 0]]
+  set result [eco_follow_edits -detailed -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter $drt_iterations -output_drc $eco_dir/eco_drc_$round.rpt -verbose 0]
   puts "eco: round $round routed: $result"
   extract_wires
   puts [format "eco: round %d setup %.1f, hold %.1f" $round [sta::worst_slack -max] [sta::worst_slack -min]]
