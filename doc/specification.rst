@@ -497,6 +497,7 @@ two lanes give about 89,000 placed cells, three 107,000 and four 126,000.
 ``LANES`` is therefore 2. The throughput limit is per lane, so it holds, and
 the back end stays sized for five lanes. Runs record 01 has the counts by
 unit.
+
 13 Departures from the plan
 ===========================
 

@@ -128,3 +128,49 @@ reason = "transfer held on the APB side from before the request rises until afte
 scheme = "qualified"
 from   = ["u_bridge.hold_rdata", "u_bridge.hold_slverr"]
 reason = "response held on the core side while the acknowledge is high, read after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Frozen from the 1.0 database
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/flow/final/bfr.def"
+keep   = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+# The 32 gates are those of the register read data (27) and the ingress
+# error events (5) that the new cones replace. The two flip-flops hold
+# DROP_BUSY and the drop decision, and are new sinks of the clk_core tree.
+except = [
+  "_129796_", "_129797_", "_129799_", "_129800_", "_129805_", "_129880_",
+  "_130260_", "_130379_", "_130380_", "_130381_", "_130382_", "_130589_",
+  "_130767_", "_130768_", "_130862_", "_133596_", "_138570_", "_138572_",
+  "_138817_", "_138819_", "_138858_", "_138862_", "_142466_", "_142467_",
+  "_142468_", "_142469_", "_142470_", "_142471_", "_142492_", "_142493_",
+  "_142553_", "_142577_",
+  "u_regs.drop_busy$_SDFFE_PP0P_", "u_ingress.dropping$_SDFFE_PP0P_",
+]
+reason = "the change removes the gates of the replaced cones and adds two flip-flops, which join the clock tree and a scan chain"
+
+# ----------------------------------------------------------------------------
+# Planned size of the change
+# ----------------------------------------------------------------------------
+# From the dry run of the netlist change on the 1.0 database: 105 gates and
+# two flip-flops in, 32 gates out, 306 nets changed. Repair may add up to 300
+# buffers and reroute their nets. No start cell may move or change size.
+[[goal]]
+figure = "cells_added"
+max    = 410
+
+[[goal]]
+figure = "cells_removed"
+max    = 32
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 900
