@@ -203,7 +203,7 @@ image: $(B)/final/bfr.def
 
 # The test command of the README
 ci: model-test cases-check proof function route-gate early check-floorplan check-floorplan-fails equivalence \
-    check-abstract check-abstract-fails
+    check-abstract check-abstract-fails eco-function eco-route-gate eco-equivalence
 
 equivalence: $(B)/final/bfr.def
 	$(call run_equivalence,$(B)/final/bfr.v)
@@ -267,10 +267,10 @@ $(E)/target.v: $(E)/target.sig
 
 # The change on the routed 1.0 database, to the final DEF and views
 $(E)/functional.sig: $(E)/target.v FORCE
-	$(call stamp,flow/eco_functional.tcl tools/eco_layout.tcl $(FLOW_COMMON) $(E)/target.v $(B)/final/bfr.def $(B)/scan_chains.txt)
+	$(call stamp,flow/eco_functional.tcl tools/eco_layout.tcl tools/eco.mk $(FLOW_COMMON) $(E)/target.v $(B)/final/bfr.def $(B)/scan_chains.txt)
 
 $(E)/final/bfr.def: $(E)/functional.sig
-	ECO_BUILD=$(E) $(PNR) flow/eco_functional.tcl > $(E)/functional.log 2>&1 \
+	ECO_BUILD=$(E) OPT_ARGS='$(ECO_OPT_ARGS)' $(PNR) flow/eco_functional.tcl > $(E)/functional.log 2>&1 \
 	  || (tail -20 $(E)/functional.log; false)
 	@grep -E '^eco: (the new|round|setup)' $(E)/functional.log
 

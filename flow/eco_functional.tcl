@@ -64,9 +64,11 @@ dict for {name state} $before {
 # ----------------------------------------------------------------------------
 # New flip-flops: scan cells, clock leaves and chains
 # ----------------------------------------------------------------------------
-# Each new flip-flop goes into a different one of the shortest chains, after
-# the member nearest to it whose clock comes from the clk_core tree without a
-# gate, and takes that member's clock leaf and scan enable
+# Each new flip-flop takes the clock leaf and scan enable of the flip-flop
+# nearest to it that is clocked from the clk_core tree without a gate, so
+# that its clock wire is as short as its neighbours'. It goes into a
+# different one of the shortest chains, after the member nearest to it on
+# the ungated clk_core tree.
 proc ungated_core_leaf {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -108,6 +110,19 @@ if {[llength $new_flops] > [llength $free_chains]} {
   exit 1
 }
 
+set core_flops {}
+set leaf_state {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $new_flops} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaf_state $net]} {
+    dict set leaf_state $net [ungated_core_leaf $net]
+  }
+  if {[dict get $leaf_state $net]} {
+    lappend core_flops $inst
+  }
+}
+
 set db [ord::get_db]
 set scan_added {}
 foreach flop $new_flops {
@@ -132,6 +147,17 @@ foreach flop $new_flops {
   }
   lassign $best chain index
   set members [dict get $chains $chain]
+
+  set leaf_owner ""
+  set leaf_distance 1e18
+  foreach candidate $core_flops {
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
+    if {$distance < $leaf_distance} {
+      set leaf_distance $distance
+      set leaf_owner $candidate
+    }
+  }
   set member [$block findInst [lindex $members $index 0]]
   set next [$block findInst [lindex $members [expr {$index + 1}] 0]]
 
@@ -150,8 +176,8 @@ foreach flop $new_flops {
   foreach {pin net} $connections {
     [$scan findITerm $pin] connect $net
   }
-  [$scan findITerm CLK] connect [[$member findITerm CLK] getNet]
-  [$scan findITerm SE] connect [[$member findITerm SE] getNet]
+  [$scan findITerm CLK] connect [[$leaf_owner findITerm CLK] getNet]
+  [$scan findITerm SE] connect [[$leaf_owner findITerm SE] getNet]
 
   # Into the chain between the member and the next one
   set next_si [$next findITerm SI]
@@ -163,7 +189,8 @@ foreach flop $new_flops {
   dict set chains $chain [linsert $members [expr {$index + 1}] [list $name clk_core]]
   set free_chains [lsearch -all -inline -not -exact $free_chains $chain]
   lappend scan_added $scan
-  puts "eco: $name into chain $chain after [$member getName], clock [[[$member findITerm CLK] getNet] getName]"
+  puts "eco: $name into chain $chain after [$member getName], clock leaf\
+    [[[$leaf_owner findITerm CLK] getNet] getName] of [$leaf_owner getName]"
 }
 set added [concat [lmap inst $added { expr {$inst in $new_flops ? [continue] : $inst} }] $scan_added]
 global_connect
@@ -211,7 +238,8 @@ proc restore_fill {} {
       odb::dbInst_destroy $inst
       continue
     }
-    if {[dict exists $before [$inst getName]]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$master getName]} continue
     set box [$inst getBBox]
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
   }
@@ -254,15 +282,110 @@ proc route_change {round} {
   puts [format "eco: round %d setup %.1f, hold %.1f" $round [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+# A start cell on a path that misses the margin may take a larger size in
+# its place, where the free sites to its right hold the larger cell. Flip-flops,
+# clock cells and the cells that 1.0 fixed stay as they are.
+proc may_size {inst} {
+  global before touch_flags
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $touch_flags $name]} { return 0 }
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE"} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  expr {![string match TIE* [$master getName]]}
+}
+
+proc keep_sizes_that_fit {} {
+  global block before
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[is_fill [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set core_right [[$block getCoreArea] xMax]
+  set kept 0
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old_master [lindex [dict get $before $name] 0]
+    if {[[$inst getMaster] getName] eq $old_master} continue
+    set box [$inst getBBox]
+    set fits [expr {[$box xMax] <= $core_right}]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry left right other
+      if {$other ne $inst && $left < [$box xMax] && $right > [$box xMin]} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      incr kept
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      incr undone
+    }
+  }
+  puts "eco: $kept start cells resized in place, $undone resizes taken back for lack of room"
+}
+
 # Repair reads wires from global routing, since it cannot rebuild the
 # extracted ones of a net it changes. Those estimates make the tight scan
 # shift paths look short of hold, so hold is repaired only where the
 # extracted layout misses it.
 route_change 1
-for {set round 2} {$round <= 3} {incr round} {
+for {set round 2} {$round <= 4} {incr round} {
   set hold_missed [expr {[sta::worst_slack -min] < 0}]
   if {[sta::worst_slack -max] >= $setup_margin && !$hold_missed} break
   report_checks -path_delay max -digits 1 -fields {fanout cap slew}
+
+  # Repair may act only on the nets of the new cells and of the paths that
+  # miss the margin in the extracted layout: the estimates would otherwise
+  # have it buffer paths far from the change that meet timing once routed
+  with_output_to_variable paths {
+    report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $setup_margin -digits 1
+  }
+  set scope {}
+  set sizable {}
+  foreach line [split $paths "\n"] {
+    if {[regexp {\s(\S+)/(\w+) \(\S+\)\s*$} $line -> name pin]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        dict set scope [$net getName] 1
+      }
+      if {[may_size $inst]} {
+        dict set sizable $inst 1
+      }
+    }
+  }
+  foreach inst [dict keys $sizable] {
+    $inst setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set scope [$net getName] 1
+      }
+    }
+  }
+  set frozen_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {![dict exists $scope [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend frozen_nets $net
+    }
+  }
+  puts "eco: round $round repairs [dict size $scope] nets of new cells and of paths under the margin"
 
   # Repair finds no room while the fill stands
   foreach inst [$block getInsts] {
@@ -276,6 +399,13 @@ for {set round 2} {$round <= 3} {incr round} {
   if {$hold_missed} {
     repair_timing -hold -hold_margin 0
   }
+  foreach net $frozen_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst [dict keys $sizable] {
+    $inst setDoNotTouch 1
+  }
+  keep_sizes_that_fit
   route_change $round
 }
 global_route -end_incremental
