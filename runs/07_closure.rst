@@ -119,6 +119,12 @@ that reason. The ``rtl`` check then passed alone (7 of 7) on the trial
 database, with 833 of 45,293 compare points resting on random cycles, and
 passed in run 07.
 
+That reason was wrong, as run 10's record states. Synthesis kept all 52
+registers by name with the RTL's next-state functions. The check's RTL
+reader stores the unpacked array ``real_down[4]`` with element 3-k at bit k,
+so it paired the netlist's ``real_down[k]`` with element 3-k of the RTL.
+Paired by element, the 52 registers equal the RTL from any start state.
+
 Record
 ------
 

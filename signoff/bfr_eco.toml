@@ -58,13 +58,15 @@ reason = "scan flip-flops, chains and the scan output gating are added after syn
 # ----------------------------------------------------------------------------
 # Registers that the register-by-register comparison cannot pair
 # ----------------------------------------------------------------------------
-# The comparison from free start states finds the column rotator's tie bits
-# and real outputs apart from the RTL; the equivalence job, which starts from
-# reset, proves the final netlist equal to the RTL at every register and
-# output. The two disagree only on states outside what reset reaches.
+# Synthesis keeps these registers by name with the RTL's next-state
+# functions. The comparison's RTL reader stores the unpacked array
+# real_down[4] with element 3-k at bit k, so it pairs the netlist's
+# real_down[k] with element 3-k, and finds the four tie bits and the 48 real
+# output bits that subtract them apart. Paired by element, all 52 equal the
+# RTL from any state, and the equivalence job proves the netlist equal.
 [[retimed]]
 registers = ["u_rot.real_down", "u_rot.out_data"]
-reason    = "the register comparison starts from free states; from reset the equivalence job proves these registers equal to the RTL"
+reason    = "the RTL reader stores the unpacked array real_down[4] with element 3-k at bit k, so the comparison pairs the netlist's real_down[k] with element 3-k; paired by element, the tie bits and the real outputs that subtract them equal the RTL from any state, and synthesis kept them by name"
 
 [[allow]]
 what   = "latch"
