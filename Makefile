@@ -239,6 +239,9 @@ $(ECO_SRC)/applied.txt: $(ECO_BUILD)/src.sig
 
 eco-src: $(ECO_SRC)/applied.txt
 
+# A make of the ECO's folder as FLOW_BUILD leaves these rules out
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO_BUILD)))
+
 E       := $(ECO_BUILD)
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
@@ -286,7 +289,7 @@ eco-equivalence: eco
 	$(ECO_MAKE) RTL_FILES="$(ECO_RTL)" equivalence
 
 eco-route-gate: eco
-	GATE_NAME=bfr_eco $(ECO_MAKE) GATE_STAGE=final/bfr route-gate
+	GATE_NAME=bfr_eco GATE_DRC=eco_drc.rpt $(ECO_MAKE) GATE_STAGE=final/bfr route-gate
 
 eco-function: eco-src
 	signoff run signoff/bfr_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
@@ -300,6 +303,8 @@ eco-checks: eco-views
 
 eco-signoff: eco-checks
 	signoff run signoff/bfr_eco.toml -D eco=$(patsubst $(CURDIR)/%,%,$(E))
+
+endif
 
 # No protocol model: the block's crossings are synchronizers and a handshake
 model:

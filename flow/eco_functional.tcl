@@ -271,7 +271,8 @@ proc restore_fill {} {
 }
 
 proc route_change {round} {
-  global eco_dir drt_iterations
+  global eco_dir drt_iterations last_round
+  set last_round $round
   set result [eco_follow_edits]
   puts "eco: round $round placed: $result"
   restore_fill
@@ -409,6 +410,7 @@ for {set round 2} {$round <= 4} {incr round} {
   route_change $round
 }
 global_route -end_incremental
+file copy -force $eco_dir/eco_drc_$last_round.rpt $eco_dir/eco_drc.rpt
 
 foreach inst $held {
   $inst setPlacementStatus PLACED

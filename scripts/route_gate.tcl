@@ -8,6 +8,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set gate_stage [expr {[info exists env(GATE_STAGE)] ? $env(GATE_STAGE) : "route"}]
 set gate_name  [expr {[info exists env(GATE_NAME)] ? $env(GATE_NAME) : "bfr"}]
+set gate_drc   [expr {[info exists env(GATE_DRC)] ? $env(GATE_DRC) : "route_drc.rpt"}]
 open_stage $gate_stage
 set ::clock_tree_built 1
 read_constraints
@@ -107,10 +108,10 @@ foreach net [$block getNets] {
 }
 verdict "routed nets" [expr {[llength $unrouted] == 0}] "[llength $unrouted] unrouted [lrange $unrouted 0 4]" routing
 
-set report [open $build_dir/route_drc.rpt]
+set report [open $build_dir/$gate_drc]
 set violations [regexp -all {violation type} [read $report]]
 close $report
-verdict "router violations" [expr {$violations == 0}] "$violations in route_drc.rpt" routing
+verdict "router violations" [expr {$violations == 0}] "$violations in $gate_drc" routing
 
 # ----------------------------------------------------------------------------
 # Slack
