@@ -295,10 +295,12 @@ eco-function: eco-src
 	signoff run signoff/bfr_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 
 # Own checks on the ECO database. The bump feed points must be those of 1.0,
-# since the change leaves the grid alone.
+# since the change leaves the grid alone; the files differ only in the
+# generator's line that names the DEF.
 eco-checks: eco-views
 	$(ECO_MAKE) CHECK_DIR=build/checks/eco BUMPS_FILE=$(E)/bfr.bumps.toml checks
-	cmp $(E)/bfr.bumps.toml signoff/bfr.bumps.toml
+	tail -n +2 $(E)/bfr.bumps.toml > $(E)/bumps_body.toml
+	tail -n +2 signoff/bfr.bumps.toml | cmp - $(E)/bumps_body.toml
 	$(PYTHON) scripts/check_floorplan.py $(E)/final/bfr.def
 
 eco-signoff: eco-checks

@@ -2,7 +2,7 @@
 Reedbed-BFR Beamforming Feedback Resolver
 =========================================
 
-:Version: 1.0
+:Version: 1.1
 :Block: ``bfr``
 
 1 Design
@@ -523,3 +523,71 @@ given.
    Tone indices 0 to 63 in the header in place     The receive MAC converts the standard's RU indices
    of the standard's RU indices                    before the report reaches the block
    ==============================================  ==================================================
+
+14 Release 1.1
+==============
+
+14.1 Change
+-----------
+
+Release 1.1 adds ``CTRL.DROP_BUSY``, which drops a report for a busy user
+instead of holding the stream, and a revision field in ``ID``. The interface
+specification states the behaviour at the ports (sections 3.5 and 5). The
+register file gains one flip-flop for ``DROP_BUSY``, cleared by the core
+reset, and the ``ID`` read value carries revision 1 in bits 7:4.
+
+The ingress takes the decision where 1.0 holds a header: at the head of the
+boundary buffer, with the user's filling and full flags. A header that finds
+either flag set is taken when ``DROP_BUSY`` is 1, and a new flip-flop
+(``dropping``) carries the decision to the packet's ``rpt_tlast`` beat. The
+beats of a dropped report never enter the write stage, so the report buffer,
+its descriptor and the buffer flags keep the earlier report, and the user's
+error event is raised in the cycle after the header is taken. A report
+dropped by the header or length checks of 1.0 still runs through the write
+stage into its free buffer and is discarded at its end; a busy drop cannot
+take that path, since the buffer holds the earlier report.
+
+The table of section 3.5 of the interface specification follows from the
+two flags. The filling flag is set when an accepted header is taken and
+cleared two cycles after the report's last beat is taken, so a header that
+follows the last beat directly always finds it set. The full flag of a good
+report is cleared when the unpacker has read the buffer, which comes before
+the map is complete, and a bad report sets its error event as it clears the
+filling flag. Once the report's ``DONE_STATUS`` or ``ERR_STATUS`` bit is set,
+both flags are therefore clear.
+
+With ``DROP_BUSY`` at 0 the drop term is 0 and every register of the ingress
+and register file behaves as in 1.0. ``DROP_BUSY`` comes from a flip-flop, so
+the decision adds one input to the take logic of the boundary buffer and no
+new path from the APB side.
+
+14.2 ECO
+--------
+
+The change is made as an ECO on the routed 1.0 database, which make builds
+unchanged from the 1.0 sources. The RTL, bench, model and case changes are
+patches in ``eco/``, applied to a copy under the build folder. The patched
+RTL is synthesized with the 1.0 script. A target netlist is written from it
+with the scan cells, chain connections, lockup latch and scan output gates
+of the database (``scripts/eco_target.py``), since the synthesized netlist
+has none of them.
+
+The ECO stage (``flow/eco_functional.tcl``) loads the 1.0 final database and
+has it take on the target netlist. Registers, macros and ports get the new
+signals, the cells and wires that still serve stay, and the gates whose
+function is gone are removed. The two new flip-flops become scan cells of
+the same size, each in a different chain of 903, after the chain member
+nearest to it that is clocked from the ungated ``clk_core`` tree, whose
+clock leaf and scan enable it takes. All 16 chains then hold 903 or 904
+flip-flops. Every start cell is locked in place and kept from repair. The
+new cells are placed, the changed nets are routed, the start's fill is kept
+wherever no new cell stands, and only the gaps beside new cells get new
+fill.
+
+Repair rounds follow while setup misses the 5 ps margin or hold misses 0 on
+the extracted layout. Each round repairs on global-route estimates, but only
+on the nets of the paths under the margin, so that paths far from the
+change, which meet once routed, are not touched. Start cells on those paths
+may take a larger size in their place where the sites to their right are
+free, and a resize that does not fit is taken back. Hold is repaired only
+where the extracted layout misses it.
