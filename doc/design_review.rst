@@ -91,3 +91,30 @@ layout was rebuilt from the new RTL.
          apart let a write that ended with ``apb_pslverr``             before it launches a transfer                    cycles at many phases, then a read-back
          take effect
    ====  ==================================================  ========  ===============================================  ==============================================
+
+Release 1.1 adds ``CTRL.DROP_BUSY`` as an ECO on the 1.0 database. A review
+of the change before its RTL patch found the five cases below, and each was
+fixed in the interface specification or in the ECO's plan.
+
+.. table:: Release 1.1 change
+
+   ====  ==================================================  ========  ===============================================  ==============================================
+   Ref   Failing case                                        Severity  Fix                                              Covered by
+   ====  ==================================================  ========  ===============================================  ==============================================
+   E1    "Busy" named only the buffer's internal state, so   Serious   Busy stated at the ports: certain for a header   ``test=busy_window``, bad then good and good
+         a bench could not tell whether a report that                  on the edge after the buffer report's last       then good reports of one user at several
+         follows another of its user must be dropped                   beat, free once that report's status bit is      gaps, either outcome only in the free window
+                                                                       set, either in between
+   E2    ``DROP_BUSY`` cleared while a dropped report        Serious   Decision taken at the header check, held to      ``test=ctrl_change`` (set in a stall, cleared
+         drains turned its remaining beats into a new                  ``rpt_tlast``; a held header is checked again    in a drain), ``test=ctrl_check`` (write in
+         report; set while a header is held, the header                every cycle; a write in the cycle of a check     the cycle of a header check)
+         stayed held                                                   takes effect after it
+   E3    The register map changed beyond the new bit, so     Moderate  Only 0x004 and ``ID`` bits 7:4 differ from 1.0   ``test=registers``, sweep with ``CTRL`` and
+         1.0 software read other values                                                                                 the ``ID`` revision
+   E4    A busy report dropped through the 1.0 bad-report    Serious   Busy drops never enter the write stage, so the   ``test=busy_map``, the earlier map bit-exact
+         path wrote its beats into the buffer that still               buffer, its descriptor and its flags keep the    while a later report is dropped, waiting and
+         holds the earlier report                                      earlier report                                   while being read
+   E5    The ECO removes gates and adds flip-flops, which    Moderate  ``[frozen]`` names exactly the 32 removed gates  Run 10: ``frozen`` passed; scan flush of all
+         fail the frozen placement and clock tree, and                 and two new flip-flops; each flip-flop joins a   16 chains of 903 and 904
+         two flip-flops on one chain break the balance                 different 903-long chain
+   ====  ==================================================  ========  ===============================================  ==============================================

@@ -59,14 +59,18 @@ reason = "scan flip-flops, chains and the scan output gating are added after syn
 # Registers that the register-by-register comparison cannot pair
 # ----------------------------------------------------------------------------
 # Synthesis keeps these registers by name with the RTL's next-state
-# functions. The comparison's RTL reader stores the unpacked array
-# real_down[4] with element 3-k at bit k, so it pairs the netlist's
-# real_down[k] with element 3-k, and finds the four tie bits and the 48 real
-# output bits that subtract them apart. Paired by element, all 52 equal the
-# RTL from any state, and the equivalence job proves the netlist equal.
+# functions. The comparison's RTL reader stores the unpacked arrays
+# real_down[4] and imag_down[4] with element 3-k at bit k, so it pairs the
+# netlist's bit k with element 3-k. It also names part of the rotator's
+# output register after the top-level net that it drives (rotated_data), so
+# those bits find no partner, and the merger's registers that they feed
+# (u_merge.carry, u_merge.pm_wr_data) are then left unpaired too. Which bits
+# it takes so changed from 1.0 to 1.1, whose rotator RTL is the same. Paired
+# by element and by name, all of them equal the RTL, and the equivalence job
+# proves the final netlist equal to the RTL from reset.
 [[retimed]]
-registers = ["u_rot.real_down", "u_rot.out_data"]
-reason    = "the RTL reader stores the unpacked array real_down[4] with element 3-k at bit k, so the comparison pairs the netlist's real_down[k] with element 3-k; paired by element, the tie bits and the real outputs that subtract them equal the RTL from any state, and synthesis kept them by name"
+registers = ["u_rot.real_down", "u_rot.imag_down", "u_rot.out_data", "rotated_data"]
+reason    = "the RTL reader stores the unpacked arrays real_down[4] and imag_down[4] with element 3-k at bit k and names part of the rotator's output register after the top-level net rotated_data, so the comparison pairs these bits wrongly or not at all; paired by element and name they equal the RTL from any state, and synthesis kept them by name"
 
 [[allow]]
 what   = "latch"
