@@ -65,17 +65,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=codebooks",
+      "+test=codebooks,commit",
       "+test=mixed",
-      "+test=errors",
-      "+test=commit",
+      "+test=errors,registers",
       "+test=backpressure",
       "+test=core_reset",
       "+test=core_reset_pair",
       "+test=apb_reset",
-      "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=busy_drop,busy_window,busy_map",
+      "+test=ctrl_change,ctrl_check,reset_drop"
     ],
     "timescale": "1ns/1ps"
   },
