@@ -249,7 +249,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 # final DEF taken as made
 ECO_MAKE = $(MAKE) --no-print-directory -o $(E)/final/bfr.def FLOW_BUILD=$(E)
 
-.PHONY: eco-synth eco eco-final eco-views eco-checks eco-equivalence eco-route-gate eco-function eco-signoff
+.PHONY: eco-synth eco eco-final eco-views eco-checks eco-equivalence eco-route-gate eco-function eco-signoff eco-image
 
 $(E)/synth.sig: $(ECO_SRC)/applied.txt FORCE
 	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk)
@@ -302,6 +302,12 @@ eco-checks: eco-views
 	tail -n +2 $(E)/bfr.bumps.toml > $(E)/bumps_body.toml
 	tail -n +2 signoff/bfr.bumps.toml | cmp - $(E)/bumps_body.toml
 	$(PYTHON) scripts/check_floorplan.py $(E)/final/bfr.def
+
+# The 1.1 layout for the README, and where the ECO's cells went
+eco-image: eco
+	$(ECO_MAKE) image
+	$(PYTHON) scripts/eco_image.py --def $(E)/final/bfr.def --start $(B)/final/bfr.def --changes $(E)/changes.txt \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out doc/eco_layout.png
 
 eco-signoff: eco-checks
 	signoff run signoff/bfr_eco.toml -D eco=$(patsubst $(CURDIR)/%,%,$(E))
