@@ -95,8 +95,15 @@ V := $(B)/views
 $(B)/final.sig: $(B)/recover.odb FORCE
 	$(call stamp,flow/final.tcl $(FLOW_COMMON) $(B)/recover.odb)
 
+# In a make of the ECO's folder the ECO stage has written the final DEF
+ECO_FOLDER := $(filter $(abspath $(FLOW_BUILD)),$(abspath $(or $(ECO_BUILD),$(CURDIR)/build/eco)))
+
+ifeq ($(ECO_FOLDER),)
 $(B)/final/bfr.def: $(B)/final.sig
 	$(PNR) flow/final.tcl > $(B)/final.log 2>&1 || (tail -20 $(B)/final.log; false)
+else
+$(B)/final/bfr.def: ;
+endif
 
 $(B)/final/bfr.v $(B)/final/bfr_pg.v $(B)/final/bfr.spef $(B)/final/bfr_abstract.lef: $(B)/final/bfr.def ;
 
@@ -203,7 +210,7 @@ image: $(B)/final/bfr.def
 
 # The test command of the README
 ci: model-test cases-check proof function route-gate early check-floorplan check-floorplan-fails equivalence \
-    check-abstract check-abstract-fails eco-function eco-route-gate eco-equivalence
+    check-abstract check-abstract-fails eco-model-test eco-function eco-route-gate eco-equivalence
 
 equivalence: $(B)/final/bfr.def
 	$(call run_equivalence,$(B)/final/bfr.v)
@@ -240,16 +247,17 @@ $(ECO_SRC)/applied.txt: $(ECO_BUILD)/src.sig
 eco-src: $(ECO_SRC)/applied.txt
 
 # A make of the ECO's folder as FLOW_BUILD leaves these rules out
-ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO_BUILD)))
+ifeq ($(ECO_FOLDER),)
 
 E       := $(ECO_BUILD)
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
-# Later stages of the change run the 1.0 rules on the ECO's folder, with its
-# final DEF taken as made
-ECO_MAKE = $(MAKE) --no-print-directory -o $(E)/final/bfr.def FLOW_BUILD=$(E)
+# Later stages of the change run the 1.0 rules on the ECO's folder, whose
+# final DEF the ECO stage writes
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(E) ECO_BUILD=$(E)
 
-.PHONY: eco-synth eco eco-final eco-views eco-checks eco-equivalence eco-route-gate eco-function eco-signoff eco-image
+.PHONY: eco-synth eco eco-final eco-views eco-checks eco-equivalence eco-route-gate eco-function eco-signoff eco-image \
+        eco-model-test
 
 $(E)/synth.sig: $(ECO_SRC)/applied.txt FORCE
 	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk)
@@ -290,6 +298,9 @@ eco-equivalence: eco
 
 eco-route-gate: eco
 	GATE_NAME=bfr_eco GATE_DRC=eco_drc.rpt $(ECO_MAKE) GATE_STAGE=final/bfr route-gate
+
+eco-model-test: eco-src
+	cd $(ECO_SRC)/model && $(PYTHON) -m unittest -q test_model
 
 eco-function: eco-src
 	signoff run signoff/bfr_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function

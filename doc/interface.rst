@@ -184,8 +184,9 @@ commits do not change a report whose header has been checked.
 ---------------------------
 
 A user's buffer report is the user's last report that was taken into its
-report buffer, good or bad. A report dropped as busy is never a buffer
-report. The buffer report's end is the clock edge on which its ``rpt_tlast``
+report buffer, good or bad. Every report that is not dropped as busy is
+taken into the buffer, including one that section 3.3 drops for its header,
+and a report dropped as busy is never a buffer report. The buffer report's end is the clock edge on which its ``rpt_tlast``
 beat is transferred, and its event is the bit that it sets in
 ``DONE_STATUS`` (a good report, once its map is complete) or in
 ``ERR_STATUS`` (a report dropped by section 3.3). A header of the same user
