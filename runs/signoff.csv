@@ -15,3 +15,19 @@ bfr,setup_slack_ns,0.016178
 bfr,synth_cells,78325
 bfr,timed_endpoints,61469
 bfr,wire_length_um,583532
+bfr_eco,bench_lanes,2
+bfr_eco,bench_report_cycles,1024
+bfr_eco,cell_area_um2,13265.8
+bfr_eco,core_area_um2,49296.7
+bfr_eco,die_area_um2,50322
+bfr_eco,excepted_endpoints,3818
+bfr_eco,exceptions,10
+bfr_eco,hold_slack_ns,0.011875
+bfr_eco,lane_cycles_per_tone,32
+bfr_eco,max_delays_ns,0.69
+bfr_eco,period_ns,0.69
+bfr_eco,power_mw,155.394
+bfr_eco,setup_slack_ns,0.016259
+bfr_eco,synth_cells,77552
+bfr_eco,timed_endpoints,61477
+bfr_eco,wire_length_um,585353
