@@ -489,7 +489,7 @@
  
      // Writes to read-only registers have no effect
      apb_write(ADDR_ID, 32'hFFFF_FFFF);
-@@ -2045,44 +2202,719 @@
+@@ -2045,44 +2202,721 @@
    endtask
  
    // ==========================================================================
@@ -952,7 +952,7 @@
 +    check_not_held(mark, mark + 1);
 +    await_completions(user, base, 2, resolve_bound(entry_tones(entry)) + resolve_bound(entry_tones(partner)), 1'b0, seen);
 +    if (seen != 1)
-+      fail($sformatf("DROP_BUSY cleared while a dropped report drained: %0d map completions, expected 1 (its rest was taken as a report)",
++      fail($sformatf("DROP_BUSY cleared while a dropped report drained: %0d map completions from it and the written report before it, expected 1",
 +                     seen));
 +    barrier();
 +
@@ -970,6 +970,8 @@
 +    queue_busy_copy(entry, user);
 +    stream_flush();
 +    expect_entry_words(entry, user, int'(map_seq[user]));
++    if (!follows(mark, mark + 1))
++      fail("the stream paused before the header of a busy user with DROP_BUSY 1");
 +    check_not_held(mark, mark + 1);
 +    full_map_reads = 1'b1;
 +    barrier();
