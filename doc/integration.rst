@@ -11,19 +11,40 @@ outline of 319.14 x 157.68 um fixed at RTL freeze. ``clk_core`` runs at 690 ps (
 ``clk_apb`` at 5 ns, asynchronous to it. Ports, registers and their
 behaviour are specified in the Reedbed-BFR Interface Specification.
 
+This is release 1.1. It adds the register ``CTRL`` at 0x004, whose bit
+``DROP_BUSY`` drops a report for a busy user instead of holding the report
+stream, and the revision 1 in ``ID`` bits 7:4. It was made as a functional
+ECO on the routed 1.0 database, and for the chip it changes only what the
+table below lists.
+
+.. table:: Changes from release 1.0
+
+   ==============================  ==================================================
+   Item                            Release 1.1
+   ==============================  ==================================================
+   Ports, pins, outline, keep-out  Unchanged (sign-off ``frozen`` check, run 10)
+   Grid and bump feed points       Unchanged (own bump check, run 10)
+   SRAM placement, clock tree      Unchanged but for two new flip-flops on leaves
+   Registers                       ``CTRL`` at 0x004, ``ID`` bits 7:4 read 1
+   Scan chains                     Chains 13 and 15 hold 904 flip-flops (section 7)
+   Port budget reference           New register for ``clk_core`` (section 5)
+   Timing, power, IR drop          Run 10 figures below
+   ==============================  ==================================================
+
 Each figure below names the run that made it, numbered as in the run
-records. Run 07 (commit 843bb28) is the whole sign-off run that signed the
-block off. The hand-off views and the figures measured for these notes come
-from its final database. Figures that rest on the SRAMs' typical-only views
-are estimates and are marked so.
+records. Run 10 (commit 9be2d40) is the whole sign-off run of release 1.1 on
+the ECO database, and the hand-off views of 1.1 come from it. Run 07 (commit
+843bb28) signed release 1.0 off. Figures of run 07 are given where the ECO
+cannot change them, and run 10's checks found them unchanged. Figures that
+rest on the SRAMs' typical-only views are estimates and are marked so.
 
 2 Hand-off views
 ================
 
-``make views`` writes the views below into the ``views`` folder of the flow
-build, which is ``build/flow/views/`` by default (``FLOW_BUILD`` moves it).
-For run 07 they were built from its final database, and the abstract check
-passed on the LEF view.
+``make eco-views`` writes the 1.1 views below into ``build/eco/views/``
+(``ECO_BUILD`` moves it), and ``make views`` the 1.0 views into
+``build/flow/views/``. For run 10 they were built from the ECO's final
+database, and the abstract check passed on the LEF view.
 
 .. table:: Hand-off views
 
@@ -79,26 +100,27 @@ and 8 ps for hold in both modes. The constraints derate cells and wires by
    ==============  ==========================  ================================
 
 The insertion delay of each clock at its flip-flops is listed below for
-balancing at the chip (run 07, ``make clock-check`` on the final database).
+balancing at the chip (run 10, ``make eco-checks`` on the final database).
 It is the latest rising arrival at each flip-flop's clock pin, taken from
 the clock port with the constraints' port driver (``BUFx2_ASAP7_75t_R``), on
 the extracted wires and without the 5% derate. The SRAM clock pins are
 clocked ahead of the flip-flops and are not in the table.
 
-.. table:: Insertion delay, run 07
+.. table:: Insertion delay, run 10
 
    ==============  ======  ==========  =========  ================
    Clock           Corner  Flip-flops  Mean (ps)  Range (ps)
    ==============  ======  ==========  =========  ================
-   ``clk_core``    SS      14,372      206.7      195.3 to 215.9
-   ``clk_core``    FF      14,372      133.6      125.4 to 141.4
+   ``clk_core``    SS      14,374      206.8      195.3 to 215.9
+   ``clk_core``    FF      14,374      133.6      125.4 to 141.4
    ``clk_apb``     SS      97          274.8      274.1 to 275.5
    ``clk_apb``     FF      97          142.7      142.0 to 143.6
    ==============  ======  ==========  =========  ================
 
 The same check gives a skew of 20.7 ps at SS and 16.0 ps at FF among the
-``clk_core`` flip-flops, and the SRAM clock pins 40.8 to 48.5 ps ahead of
-their mean at SS and 20.3 to 28.8 ps at FF (run 07). The chip's registers that launch into or
+``clk_core`` flip-flops, and the SRAM clock pins 40.9 to 48.5 ps ahead of
+their mean at SS and 20.3 to 28.8 ps at FF (run 10, against 20.7, 16.0,
+40.8 to 48.5 and 20.3 to 28.8 ps in run 07). The chip's registers that launch into or
 capture from the block's ports should be clocked level with the mean, since
 the port budgets of section 5 count from it.
 
@@ -109,12 +131,12 @@ Port budgets count from the mean clock arrival at the block's registers. The
 constraint views stand for it by the clock pin of one register that lies
 nearest the mean at SS and FF alike (``-reference_pin``), as listed below.
 
-.. table:: Budget references, run 07
+.. table:: Budget references, run 10
 
    ==========  ==============  ==================================================
    Mode        Clock           Reference register
    ==========  ==============  ==================================================
-   Functional  ``clk_core``    ``u_regs.commit_seg_hi[3][12]$_SDFFE_PP0P_``
+   Functional  ``clk_core``    ``u_ingress.desc_segmask[360]$_DFFE_PP_``
    Functional  ``clk_apb``     ``u_bridge.apb_pready$_DFFE_PP_``
    Shift       ``clk_shift``   ``u_unpack.ring[4][41]$_DFFE_PP_``
    ==========  ==============  ==================================================
@@ -141,9 +163,10 @@ All ports are driven in the constraints by ``BUFx2_ASAP7_75t_R`` and loaded
 with 5 fF. All functional outputs come from flip-flops, and all inputs go to
 flip-flops except ``rpt_tvalid`` and ``pcd_rsp_ready``, which drive the load
 enables of their skid buffers. The reset ports have no budget (section
-6). Run 07's sign-off met all budgets in both modes at SS and FF, with
-setup slack of +16.2 ps at SS and hold slack of +11.9 ps at FF over the
-whole block.
+6). Run 10's sign-off met all budgets in both modes at SS and FF, with
+setup slack of +16.3 ps at SS and hold slack of +11.9 ps at FF over the
+whole block. In release 1.0 the ``clk_core`` reference was
+``u_regs.commit_seg_hi[3][12]$_SDFFE_PP0P_``.
 
 6 Resets
 ========
@@ -170,9 +193,10 @@ in reset, because ``rpt_tready`` and ``pcd_req_ready`` are held low.
 ======
 
 All flip-flops but the synchronizers and the two ready flip-flops are scan
-flip-flops in 16 chains, listed below (run 07, scan report of the flow).
+flip-flops in 16 chains, listed below (run 10, scan report of the ECO
+stage).
 
-.. table:: Scan chains, run 07
+.. table:: Scan chains, run 10
 
    ============  ==========  ===================================================
    Chains        Length      Contents
@@ -180,18 +204,19 @@ flip-flops in 16 chains, listed below (run 07, scan report of the flow).
    0             904         ``clk_core`` flip-flops, then one lockup latch
                              (``scan_lockup_0``, on the ``clk_core`` tree), then
                              the 93 ``clk_apb`` flip-flops
-   1 to 12       904         ``clk_core`` flip-flops
-   13 to 15      903         ``clk_core`` flip-flops
+   1 to 13, 15   904         ``clk_core`` flip-flops; 13 and 15 each gained one
+                             new flip-flop in 1.1
+   14            903         ``clk_core`` flip-flops
    ============  ==========  ===================================================
 
-The chains hold 14,461 flip-flops in run 07. In shift both clock ports are driven from
+The chains hold 14,463 flip-flops in run 10 (14,461 in run 07). In shift both clock ports are driven from
 one 100 MHz source, ``scan_mode`` and ``scan_en`` are 1, and chain i shifts
 from ``scan_in[i]`` to ``scan_out[i]``. The two clock trees differ in
 insertion delay (section 4), which the lockup latch of chain 0 takes up.
 Only shift is constrained, and capture is not timed as a separate mode. In
 operation ``scan_mode`` and ``scan_en`` must be tied or driven to 0. Each
 ``scan_out`` is gated by ``scan_mode`` and reads 0 outside test. The scan
-flush simulation of the final netlist passed on all 16 chains in run 07.
+flush simulation of the final netlist passed on all 16 chains in run 10.
 
 8 Monitor keep-out
 ==================
@@ -217,7 +242,7 @@ inside it are divided as listed below.
 The LEF view obstructs the whole outline on M1 to M9 and on the Vt implants,
 except the keep-out on M1 to M5 and the implants, and places no pin in it.
 The floorplan check holds the placed design to this, and the abstract check
-holds the LEF view (both passed in run 07). A count of the
+holds the LEF view (both passed in runs 07 and 10). A count of the
 shapes of the GDS view inside the keep-out found none below M6 (run 07).
 The supply grid of the block does not reach below M6 there, and the chip
 brings the monitor's supplies in on M1 to M5. The DRC of the merged layout at
@@ -247,7 +272,7 @@ Sign-off treats the SRAMs as black boxes drawn by their LEF pins. Their pins
 are compared, and spacing and shorts to their LEF metal are checked, but
 nothing inside them. Run 05's DRC (commit 154e1ea) found 262 markers inside the SRAM
 outlines, which come from the kit's SRAM abstract. With the SRAMs streamed
-as empty cells, DRC and LVS passed in run 07. The merged SRAM layouts are
+as empty cells, DRC and LVS passed in runs 07 and 10. The merged SRAM layouts are
 checked at the chip.
 
 The SRAMs' Liberty views are typical only (0.7 V, 25 C) and serve at both
@@ -274,9 +299,10 @@ as a row of points 2 um apart. The bumps sit on two square grids offset by
    VSS    18     34.57 + 50 i, i = 0..5  41.34, 91.34, 141.34
    =====  =====  ======================  ============================
 
-The bump file of the sign-off configuration holds these bumps, and the final
-DEF of run 07 gives the same feed points. The worst static drop was 1.85% on
-VDD and 2.28% (16.0 mV) on VSS in run 07, an estimate, against 3% per rail. Because the block is
+The bump file of both sign-off configurations holds these bumps, and the
+final DEFs of runs 07 and 10 give the same feed points. The worst static drop
+was 1.85% on VDD and 2.28% (16.0 mV) on VSS in run 10, as in run 07, an
+estimate, against 3% per rail. Because the block is
 flat, it takes the whole 3% budget, and none of it is left for chip wiring
 between the bumps and the M9 straps. The chip's bumps must therefore land on
 the straps at this pitch or finer.
@@ -289,9 +315,9 @@ All of these figures rest on the SRAMs' views and are estimates.
    ===============================  =========  =============================================
    Figure                           Value      Run and source
    ===============================  =========  =============================================
-   Total, workload                  155.4 mW   Run 07, sign-off on the bench's workload
-   SRAMs in that total              108.5 mW   Run 07, sign-off, views and stated power
-   Leakage                          2.22 mW    Run 07, sign-off
+   Total, workload                  155.4 mW   Run 10, sign-off on the bench's workload
+   SRAMs in that total              108.5 mW   Run 10, sign-off, views and stated power
+   Leakage                          2.22 mW    Run 10, sign-off
    Leakage of the SRAM views        2.06 mW    Run 07, ``make vt-recovery``
    Leakage of the standard cells    0.12 mW    Run 07, ``make vt-recovery``
    ===============================  =========  =============================================
