@@ -565,8 +565,9 @@ new path from the APB side.
 --------
 
 The change is made as an ECO on the routed 1.0 database, which make builds
-unchanged from the 1.0 sources. The RTL, bench, model and case changes are
-patches in ``eco/``, applied to a copy under the build folder. The patched
+unchanged from the 1.0 sources. The RTL, bench and model changes are
+patches in ``eco/``, applied to a copy under the build folder. The new tests
+take their reports and maps from the 1.0 cases, so the cases are unchanged. The patched
 RTL is synthesized with the 1.0 script. A target netlist is written from it
 with the scan cells, chain connections, lockup latch and scan output gates
 of the database (``scripts/eco_target.py``), since the synthesized netlist
