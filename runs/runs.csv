@@ -27,4 +27,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 08,843bb28,2,recover,14.4,0.0,11.9,,,,86448,Vt recovery of run 07: RVT 57.0 to 65.9% and SLVT 16.2 to 11.7%; standard cell leakage 150.3 to 119.3 uW at TT; setup 14.7 to 14.4 ps
 09,310f7e4,2,signoff,16.2,0.0,11.9,0,0,13245,86448,release: make signoff from a clean clone (SIGNOFF PASS with 29 passed) then signoff --release
 10,9be2d40,2,eco,9.5,0.0,11.9,0,0,,202420,"1.1 functional ECO on the rebuilt 1.0 database: four rounds, 260 cells in, 32 out, 568 nets rerouted; cells include fill and taps"
-10,9be2d40,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"1.1 configuration, whole run with --record then the release run; cells are standard cells without taps and fill"
+10,9be2d40,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"1.1 configuration: whole run with --record (drc and lvs failed on a stale GDS), then the release run, SIGNOFF PASS with 30 passed; cells are standard cells without taps and fill"
+11,8013ed5,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (29 passed, run 07 figures) and 1.1 (30 passed); ECO DEF equal to run 10's"
