@@ -170,7 +170,7 @@ chains, the four-state reset simulation, the Vt count, the clock check, the
 bump feed points (equal to 1.0's) and the floorplan check (63.7%
 utilization on the final DEF, as on 1.0's). The abstract check passed on the
 1.1 LEF view, the route gate passed (0 router markers, +9.5 ps setup and
-+11.9 ps hold on the flow's extraction), and eqcheck proved the final
++11.9 ps hold on the flow's extraction), and the equivalence checker proved the final
 netlist equal to the patched RTL (exit 0).
 
 6 RTL comparison of the column rotator

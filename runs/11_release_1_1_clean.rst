@@ -66,6 +66,6 @@ checks passed on both databases, with the figures below.
 run 11 sharing the machine. Beside the 1.0 steps it ran the model self-test
 on the patched copy, the 1.1 function checks (bench 16 of 16, coverage,
 mutants), the ECO stage through detailed routing with its route gate
-(ROUTE GATE PASS) and eqcheck of the ECO netlist against the patched RTL
+(ROUTE GATE PASS) and the equivalence proof of the ECO netlist against the patched RTL
 (exit 0). Commit 6ef1ee6 differs from 8013ed5 by one check of the bench
 patch, so this run covers the final bench with coverage and mutants.
