@@ -13,7 +13,7 @@ proc eco_take_netlist {netlist} {
 # cells and routes the changed nets. With -detailed it also routes them in
 # detail and extracts them, with the words for the router that follow.
 # Returns a dictionary of overflow, setup, hold and router violations.
-proc eco_follow_edits {args} {
+proc eco_route_edits {args} {
   if {[lindex $args 0] eq "-detailed"} {
     return [follow_edits -detailed -route_args [lrange $args 1 end]]
   }
