@@ -44,7 +44,7 @@ proc is_fill {master} {
 # ----------------------------------------------------------------------------
 # The router keeps every cell and wire that still serves, and removes the
 # gates that the new cones replace
-eco_follow_edits
+eco_route_edits
 set changed_nets [eco_take_netlist $eco_dir/target.v]
 puts "eco: the new netlist changed $changed_nets nets"
 
@@ -273,10 +273,10 @@ proc restore_fill {} {
 proc route_change {round} {
   global eco_dir drt_iterations last_round
   set last_round $round
-  set result [eco_follow_edits]
+  set result [eco_route_edits]
   puts "eco: round $round placed: $result"
   restore_fill
-  set result [eco_follow_edits -detailed -bottom_routing_layer M2 -top_routing_layer M7 \
+  set result [eco_route_edits -detailed -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter $drt_iterations -output_drc $eco_dir/eco_drc_$round.rpt -verbose 0]
   puts "eco: round $round routed: $result"
   extract_wires
