@@ -100,7 +100,8 @@ and 8 ps for hold in both modes. The constraints derate cells and wires by
    ==============  ==========================  ================================
 
 The insertion delay of each clock at its flip-flops is listed below for
-balancing at the chip (run 10, ``make eco-checks`` on the final database).
+balancing at the chip (run 10, the project's clock check on the final
+database; ``make eco-checks`` gave the same in run 11).
 It is the latest rising arrival at each flip-flop's clock pin, taken from
 the clock port with the constraints' port driver (``BUFx2_ASAP7_75t_R``), on
 the extracted wires and without the 5% derate. The SRAM clock pins are

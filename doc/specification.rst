@@ -566,9 +566,9 @@ new path from the APB side.
 
 The change is made as an ECO on the routed 1.0 database, which make builds
 unchanged from the 1.0 sources. The RTL, bench and model changes are
-patches in ``eco/``, applied to a copy under the build folder. The new tests
-take their reports and maps from the 1.0 cases, so the cases are unchanged. The patched
-RTL is synthesized with the 1.0 script. A target netlist is written from it
+patches in ``eco/``, applied to a copy under the build folder. The new
+tests take their reports and maps from the 1.0 cases, so the cases are
+unchanged. The patched RTL is synthesized with the 1.0 script. A target netlist is written from it
 with the scan cells, chain connections, lockup latch and scan output gates
 of the database (``scripts/eco_target.py``), since the synthesized netlist
 has none of them.
@@ -577,9 +577,10 @@ The ECO stage (``flow/eco_functional.tcl``) loads the 1.0 final database and
 has it take on the target netlist. Registers, macros and ports get the new
 signals, the cells and wires that still serve stay, and the gates whose
 function is gone are removed. The two new flip-flops become scan cells of
-the same size, each in a different chain of 903, after the chain member
-nearest to it that is clocked from the ungated ``clk_core`` tree, whose
-clock leaf and scan enable it takes. All 16 chains then hold 903 or 904
+the same size. Each takes the clock leaf and scan enable of the nearest
+flip-flop on the ungated ``clk_core`` tree, so that its clock wire is as
+short as its neighbours', and goes into a different chain of 903, after the
+chain member nearest to it on that tree. All 16 chains then hold 903 or 904
 flip-flops. Every start cell is locked in place and kept from repair. The
 new cells are placed, the changed nets are routed, the start's fill is kept
 wherever no new cell stands, and only the gaps beside new cells get new
@@ -587,8 +588,14 @@ fill.
 
 Repair rounds follow while setup misses the 5 ps margin or hold misses 0 on
 the extracted layout. Each round repairs on global-route estimates, but only
-on the nets of the paths under the margin, so that paths far from the
-change, which meet once routed, are not touched. Start cells on those paths
+on the nets of the new cells and of the paths under the margin, so that
+paths far from the change, which meet once routed, are not touched. Start cells on those paths
 may take a larger size in their place where the sites to their right are
 free, and a resize that does not fit is taken back. Hold is repaired only
 where the extracted layout misses it.
+
+In run 10 (commit 9be2d40) the change removed 32 gates and added 260 cells,
+of them 107 gates of the new cones, the two flip-flops and 151 repair
+buffers. It resized and moved no start cell and rerouted 568 nets. Setup at
+sign-off is +16.3 ps at SS and hold +11.9 ps at FF, as in 1.0. Runs record
+10 has the rounds and the figures against 1.0.

@@ -7,7 +7,8 @@ Run 10: release 1.1, CTRL.DROP_BUSY as a functional ECO
 
 Release 1.1 adds ``CTRL.DROP_BUSY`` and the ``ID`` revision (specification,
 section 14) as an ECO on the routed 1.0 database. In the working
-checkout at commit 9be2d40 (flow scripts as at f84e59b), make rebuilt the
+checkout (flow scripts as at f84e59b, bench and configuration as at
+9be2d40), make rebuilt the
 1.0 database from the 1.0 sources (THREADS=8), with 202,133 cells and flow
 timing of +14.4 ps setup and +11.9 ps hold, as in run 07. It then applied
 the patches of ``eco/`` to a copy of the sources, synthesized the patched
@@ -16,8 +17,8 @@ RTL with the 1.0 script, wrote the target netlist and ran the ECO stage
 
 The ECO configuration (``signoff/bfr_eco.toml``) ran whole with ``--record``
 on that database, and then with ``--release``. The project's own checks
-(``make eco-checks``), the route gate and the equivalence job ran on the
-same database. Run 11 repeats the whole of it from a clean clone.
+(the targets of ``make eco-checks``, each by its own make call), the route
+gate and the equivalence job ran on the same database. Run 11 repeats the whole of it from a clean clone.
 
 2 The ECO stage
 ===============
@@ -165,7 +166,7 @@ GDS was streamed again, and the release run then ended with::
 The bench ran 12 runs on the patched RTL and 24 on its synthesized and final
 netlists (``gatesim``). The mutation check drew 30 mutants from all modules,
 none in the changed logic, and left the same two survivors as in 1.0.
-``make eco-checks`` passed on the same database: the scan flush of all 16
+The checks of ``make eco-checks`` passed on the same database: the scan flush of all 16
 chains, the four-state reset simulation, the Vt count, the clock check, the
 bump feed points (equal to 1.0's) and the floorplan check (63.7%
 utilization on the final DEF, as on 1.0's). The abstract check passed on the

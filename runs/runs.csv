@@ -26,6 +26,9 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 07,843bb28,2,signoff,16.2,0.0,11.9,0,0,13245,86448,whole sign-off run with --record: SIGNOFF PASS; cells are standard cells without taps and fill
 08,843bb28,2,recover,14.4,0.0,11.9,,,,86448,Vt recovery of run 07: RVT 57.0 to 65.9% and SLVT 16.2 to 11.7%; standard cell leakage 150.3 to 119.3 uW at TT; setup 14.7 to 14.4 ps
 09,310f7e4,2,signoff,16.2,0.0,11.9,0,0,13245,86448,release: make signoff from a clean clone (SIGNOFF PASS with 29 passed) then signoff --release
+10,3e88430,2,eco-trial,,,,,,,,"working tree after 3e88430, netlist change from the plain synthesis netlist: all 14461 scan flip-flops turned back into plain ones and the chains cut; stopped before placement"
+10,30cb2ac,2,eco-trial,10.4,0.0,11.9,0,0,,202475,"repair free on every net: 321 cells added, 198 of them buffers spread over the die on paths that meet once routed"
+10,93f45af,2,eco-trial,-4.9,-14.2,11.9,0,0,,202357,"working tree after 93f45af: repair only on the nets of failing paths, no closing of reachable ends; clock leaf of the chain member gave 35.2 ps skew at SS"
 10,9be2d40,2,eco,9.5,0.0,11.9,0,0,,202420,"1.1 functional ECO on the rebuilt 1.0 database: four rounds, 260 cells in, 32 out, 568 nets rerouted; cells include fill and taps"
 10,9be2d40,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"1.1 configuration: whole run with --record (drc and lvs failed on a stale GDS), then the release run, SIGNOFF PASS with 30 passed; cells are standard cells without taps and fill"
 11,8013ed5,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (29 passed, run 07 figures) and 1.1 (30 passed); ECO DEF equal to run 10's"
