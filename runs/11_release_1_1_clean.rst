@@ -40,7 +40,10 @@ The 1.1 configuration ended with::
    SIGNOFF PASS bfr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The ECO stage ended at +9.5 ps setup and +11.9 ps hold on the flow's
-extraction, and its final DEF is byte for byte the DEF of run 10. The own
+extraction, and its final DEF is byte for byte the DEF of run 10. After two
+later commits renamed the stage's router edit procedure, the clone was
+brought to them and the ECO stage ran again: it wrote the same final DEF and
+netlist, byte for byte. The own
 checks passed on both databases, with the figures below.
 
 .. table:: Own checks, run 11
