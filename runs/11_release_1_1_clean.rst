@@ -72,3 +72,7 @@ mutants), the ECO stage through detailed routing with its route gate
 (ROUTE GATE PASS) and the equivalence proof of the ECO netlist against the patched RTL
 (exit 0). Commit 6ef1ee6 differs from 8013ed5 by one check of the bench
 patch, so this run covers the final bench with coverage and mutants.
+
+On a clean clone of commit ba9e90a, after the rename of the ECO stage's
+router edit procedure, ``.ci/run`` with an empty home folder passed again,
+alone on the machine, in 34.4 minutes. Both runs are over CI's 30-minute aim.
