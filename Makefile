@@ -5,7 +5,7 @@
 FLOW_BUILD ?= $(CURDIR)/build/flow
 LANES      ?= 2
 PYTHON     ?= python3
-export FLOW_BUILD LANES
+export FLOW_BUILD LANES FLOW_GRADE
 
 include tools/tools.mk
 include tools/eco.mk
@@ -14,7 +14,8 @@ include scripts/checks.mk
 
 RTL_FILES := rtl/bfr_pkg.sv $(filter-out rtl/bfr_pkg.sv,$(sort $(wildcard rtl/bfr*.sv)))
 RTL_DEPS  := $(RTL_FILES) $(wildcard rtl/*.svh)
-SDC_FILES := constraints/bfr_func.sdc constraints/bfr_shift.sdc
+FUNC_SDC  ?= constraints/bfr_func.sdc
+SDC_FILES := $(sort $(FUNC_SDC) constraints/bfr_func.sdc constraints/bfr_shift.sdc)
 B         := $(FLOW_BUILD)
 
 .PHONY: all cases synth floorplan place cts route final views check-floorplan \
@@ -48,7 +49,7 @@ $(B)/synth.sig: FORCE
 
 $(B)/synth/bfr.v: $(B)/synth.sig
 	@mkdir -p $(B)/synth
-	$(SYNTH) $(B)/synth constraints/bfr_func.sdc $(RTL_FILES) > $(B)/synth/synth.log 2>&1 \
+	$(SYNTH) $(B)/synth $(FUNC_SDC) $(RTL_FILES) > $(B)/synth/synth.log 2>&1 \
 	  || (tail -20 $(B)/synth/synth.log; false)
 
 synth: $(B)/synth/bfr.v
@@ -57,7 +58,7 @@ synth: $(B)/synth/bfr.v
 # Layout stages
 # ----------------------------------------------------------------------------
 # Each stage reads the checkpoint of the one before it
-FLOW_COMMON := flow/settings.tcl $(SDC_FILES) tools/tools.mk
+FLOW_COMMON := flow/settings.tcl $(SDC_FILES) tools/tools.mk $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl flow/pin_plan.txt)
 
 define layout_stage
 $(B)/$(1).sig: $(2) FORCE
@@ -124,13 +125,13 @@ $(V)/bfr.lef: $(B)/final/bfr_abstract.lef scripts/lef_keepout.py
 	$(PYTHON) scripts/lef_keepout.py $(B)/final/bfr_abstract.lef $(B)/final/bfr.def $@
 
 # One corner a session, from the functional constraints without driving cells
-$(V)/bfr_%.lib: $(B)/final/bfr.def $(B)/final/bfr.spef flow/views.tcl constraints/bfr_func.sdc
+$(V)/bfr_%.lib: $(B)/final/bfr.def $(B)/final/bfr.spef flow/views.tcl $(SDC_FILES)
 	@mkdir -p $(V)
 	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(B)/views_$*.log 2>&1 || (tail -20 $(B)/views_$*.log; false)
 
 # Written by the router with the clock references resolved, then read back in
 # a plain OpenROAD session on the view netlist, where a warning fails too
-$(V)/bfr_%.sdc: constraints/bfr_%.sdc $(B)/final/bfr.def $(B)/final/bfr.spef $(V)/bfr.v flow/views.tcl
+$(V)/bfr_%.sdc: $(SDC_FILES) $(B)/final/bfr.def $(B)/final/bfr.spef $(V)/bfr.v flow/views.tcl
 	VIEW_MODE=$* $(PNR) flow/views.tcl > $(B)/views_$*.log 2>&1 || (tail -20 $(B)/views_$*.log; false)
 	VIEW_CHECK=$@ NETLIST=$(V)/bfr.v openroad -no_init -no_splash -exit flow/views.tcl \
 	  > $(B)/views_$*_check.log 2>&1 || (tail -20 $(B)/views_$*_check.log; rm $@; false)
@@ -234,15 +235,20 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 $(ECO_BUILD)/src.sig: FORCE
 	$(call stamp,$(ECO_PATCHES) $(RTL_DEPS) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*))
 
-$(ECO_SRC)/applied.txt: $(ECO_BUILD)/src.sig
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	  echo $$patch >> $@.new; \
+# Copy of the sources into folder 1 with the patches of list 2 applied in turn
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb model tests $(1)/
+	for patch in $(2); do \
+	  patch -d $(1) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	  echo $$patch >> $(1)/applied.txt.new; \
 	done
-	mv $@.new $@
+	mv $(1)/applied.txt.new $(1)/applied.txt
+endef
+
+$(ECO_SRC)/applied.txt: $(ECO_BUILD)/src.sig
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-src: $(ECO_SRC)/applied.txt
 
@@ -322,6 +328,83 @@ eco-image: eco
 
 eco-signoff: eco-checks
 	signoff run signoff/bfr_eco.toml -D eco=$(patsubst $(CURDIR)/%,%,$(E))
+
+endif
+
+# ----------------------------------------------------------------------------
+# Release 1.2: the 1.6 GHz grade
+# ----------------------------------------------------------------------------
+# The 1.1 function at 625 ps, laid out anew on the outline, pins and upper
+# grid of 1.0. The grade's RTL changes are patches in grade/, applied after
+# those of eco/ to a copy under the build folder. A make of the grade's folder
+# runs the 1.0 rules there, with the grade's settings and constraints.
+GRADE_BUILD   ?= $(CURDIR)/build/grade
+GRADE_SRC     := $(GRADE_BUILD)/src
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_SDC     := constraints/bfr_1600_func.sdc
+
+ifeq ($(FLOW_GRADE),)
+
+G          := $(GRADE_BUILD)
+GRADE_RTL  := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
+GRADE_MAKE  = $(MAKE) --no-print-directory FLOW_BUILD=$(G) FLOW_GRADE=1600 FUNC_SDC=$(GRADE_SDC) \
+              RTL_FILES="$(GRADE_RTL)" RTL_DEPS="$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_DEPS))" \
+              CLOCK_SDC=$(GRADE_SDC) CHECK_DIR=build/checks/grade BUMPS_FILE=$(G)/bfr.bumps.toml
+GRADE_DEF   = $(patsubst $(CURDIR)/%,%,$(G))
+
+.PHONY: grade-src grade-synth grade-place grade-route grade-final grade-views grade-checks \
+        grade-equivalence grade-route-gate grade-early grade-function grade-signoff grade-image \
+        check-dropin check-dropin-fails
+
+$(G)/src.sig: FORCE
+	$(call stamp,$(ECO_PATCHES) $(GRADE_PATCHES) $(RTL_DEPS) $(wildcard tb/*.sv) $(wildcard model/*.py) \
+	  $(wildcard tests/cases/*))
+
+$(GRADE_SRC)/applied.txt: $(G)/src.sig
+	$(call patched_copy,$(GRADE_SRC),$(ECO_PATCHES) $(GRADE_PATCHES))
+
+grade-src: $(GRADE_SRC)/applied.txt
+
+grade-synth: grade-src
+	$(GRADE_MAKE) synth
+
+grade-place: grade-src
+	$(GRADE_MAKE) place
+
+grade-route: grade-src
+	$(GRADE_MAKE) route
+
+grade-final: grade-src
+	$(GRADE_MAKE) final
+
+grade-views: grade-src
+	$(GRADE_MAKE) views
+
+grade-equivalence: grade-src
+	$(GRADE_MAKE) equivalence
+
+grade-route-gate: grade-src
+	GATE_NAME=bfr_1600 $(GRADE_MAKE) route-gate
+
+grade-check-floorplan: grade-src
+	$(GRADE_MAKE) check-floorplan
+
+grade-early: grade-place
+	signoff run signoff/bfr_1600.toml -D grade=$(GRADE_DEF) --early $(G)/detail_place.def --out build/signoff/grade_early
+
+grade-function: grade-src
+	signoff run signoff/bfr_1600.toml --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
+
+grade-image: grade-final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(G)/final/bfr.def LAYOUT_PNG=$(CURDIR)/doc/layout_1600.png \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(G)/image.log 2>&1
+
+grade-checks: grade-views
+	$(GRADE_MAKE) checks
+	$(PYTHON) scripts/check_floorplan.py $(G)/final/bfr.def
+
+grade-signoff: grade-checks
+	signoff run signoff/bfr_1600.toml -D grade=$(GRADE_DEF)
 
 endif
 

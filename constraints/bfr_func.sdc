@@ -5,7 +5,12 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk_core -period 690  [get_ports clk_core]
+# A speed grade's own file sets core_period before it reads this one
+if {![info exists core_period]} {
+  set core_period 690
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_apb  -period 5000 [get_ports clk_apb]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -84,9 +89,9 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # The clocks are asynchronous: every crossing is a synchronizer or a handshake
 # whose data is held while its request passes, so one core period bounds it
 # and hold has no meaning
-set_max_delay 690 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # Same bound in the other direction
-set_max_delay 690 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Asynchronous crossing, see the bound above
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # Asynchronous crossing, see the bound above
@@ -97,7 +102,7 @@ set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # ----------------------------------------------------------------------------
 # The reset ports are asynchronous and are released through synchronizers, so
 # they carry a bound of one core period instead of a port budget
-set_max_delay 690 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 # Asynchronous input, see the bound above
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
 

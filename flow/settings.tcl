@@ -289,3 +289,11 @@ proc note_timing {stage {extra ""}} {
   }
   close $file
 }
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A grade's build names its own settings, which it reads over those above
+if {[info exists env(FLOW_GRADE)] && $env(FLOW_GRADE) ne ""} {
+  source $flow_dir/grade_$env(FLOW_GRADE).tcl
+}

@@ -18,7 +18,7 @@ if {[info exists env(VIEW_MODE)]} {
   set_wire_values
   read_spef $build_dir/final/bfr.spef
   set ::clock_tree_built 1
-  read_sdc $project_dir/constraints/bfr_$mode.sdc
+  read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
   write_sdc -no_timestamp $view_dir/bfr_$mode.sdc
 
   # The driving cells are written with the slow library's name, which a
@@ -65,17 +65,27 @@ set_wire_values
 read_spef $build_dir/final/bfr.spef
 
 # The port drivers would count into every arc, so the model is written from
-# a copy of the functional constraints without them
-set source [open $func_sdc]
-set text [read $source]
-close $source
+# a copy of the functional constraints without them. A grade's file that reads
+# the block's own is copied with that file in its place.
+proc model_lines {file} {
+  global project_dir
+  set source [open $file]
+  set text [read $source]
+  close $source
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^source (constraints/\S+)$} [string trim $line] -> inner]} {
+      lappend lines {*}[model_lines $project_dir/$inner]
+    } elseif {![string match "set_driving_cell*" [string trim $line]]} {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+
 set model_sdc $build_dir/final/bfr_model_$corner.sdc
 set copy [open $model_sdc w]
-foreach line [split $text "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $copy $line
-  }
-}
+puts $copy [join [model_lines $func_sdc] "\n"]
 close $copy
 
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Fails on an unconstrained endpoint, an illegal macro, an unconnected supply
 # pin, an unrouted net, a router violation or negative slack, unless
-# signoff/pending lists the miss. A constraint that matches nothing is caught
+# tb/pending lists the miss. A constraint that matches nothing is caught
 # by the make recipe from this run's log.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set gate_stage [expr {[info exists env(GATE_STAGE)] ? $env(GATE_STAGE) : "route"}]
@@ -22,7 +22,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 set failures 0
-set pending_file [file join $project_dir signoff pending]
+set pending_file [file join $project_dir tb pending]
 set pending ""
 if {[file exists $pending_file]} {
   set handle [open $pending_file]
@@ -35,7 +35,7 @@ proc verdict {name passed detail {pending_key ""}} {
   if {$passed} {
     puts "PASS $name: $detail"
   } elseif {$pending_key ne "" && [regexp -line "^$gate_name:$pending_key" $pending]} {
-    puts "OPEN $name: $detail (listed in signoff/pending)"
+    puts "OPEN $name: $detail (listed in tb/pending)"
   } else {
     puts "FAIL $name: $detail"
     incr failures
