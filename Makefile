@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/eco.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/release.mk
 
 RTL_FILES := rtl/bfr_pkg.sv $(filter-out rtl/bfr_pkg.sv,$(sort $(wildcard rtl/bfr*.sv)))
 RTL_DEPS  := $(RTL_FILES) $(wildcard rtl/*.svh)
@@ -28,11 +29,12 @@ all: final
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stamp is rewritten only when the content of its inputs changes, so a stage
-# reruns on real edits and not on a touched file
+# reruns on real edits and not on a touched file. Its scratch copy has a name
+# of its own, since CI runs makes side by side.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ----------------------------------------------------------------------------

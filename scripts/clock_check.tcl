@@ -2,9 +2,10 @@
 # clock_check.tcl  Clock skew, insertion delay and SRAM clock advance
 # ----------------------------------------------------------------------------
 
-set skew_most  35.0
-set lead_least 20.0
-set lead_most  50.0
+# Limits of the specification at 690 ps; a speed grade gives its own
+set skew_most  [expr {[info exists env(SKEW_MOST)] ? $env(SKEW_MOST) : 35.0}]
+set lead_least [expr {[info exists env(LEAD_LEAST)] ? $env(LEAD_LEAST) : 20.0}]
+set lead_most  [expr {[info exists env(LEAD_MOST)] ? $env(LEAD_MOST) : 50.0}]
 
 set corner [expr {[info exists env(CORNER)] ? $env(CORNER) : "ss"}]
 set platform_dir [expr {[info exists env(PLATFORM_DIR)] ? $env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]

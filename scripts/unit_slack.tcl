@@ -8,8 +8,9 @@ read_kit ss
 read_db $build_dir/$stage.odb
 set_wire_values
 set_dont_use $dont_use
-if {[file exists $build_dir/$stage.spef]} {
-  read_spef $build_dir/$stage.spef
+# Extracted wires where the stage has them, placement estimates before
+if {[info exists env(SPEF)]} {
+  read_spef $env(SPEF)
 } else {
   estimate_parasitics -placement
 }
