@@ -27,6 +27,10 @@ export CTS_ARGS = -max_skew 25 -latency_as_skew
 # price it stops short of misses of a few ps
 export OPT_ARGS = -area_per_period 10
 
+# The 1.6 GHz grade's repair pays twice that and runs more rounds, since its
+# datapaths end a few ps short after routing at the lower price
+GRADE_OPT_ARGS = -area_per_period 20 -effort high
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
