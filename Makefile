@@ -151,8 +151,11 @@ pin-table: $(V)/bfr.lef scripts/pin_table.py
 # ----------------------------------------------------------------------------
 # Checks and sign-off
 # ----------------------------------------------------------------------------
+# A grade's build holds its floorplan to the grade's settings
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py $(if $(FLOW_GRADE),--grade flow/grade_$(FLOW_GRADE).tcl)
+
 check-floorplan: $(B)/detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(B)/detail_place.def
+	$(FLOORPLAN_CHECK) $(B)/detail_place.def
 
 # The check must fail, on the macro orientation, for a copy of the placed DEF
 # with one SRAM turned to R180
@@ -164,7 +167,7 @@ check-floorplan-fails: $(B)/detail_place.odb
 
 # The abstract view against the keep-out, the outline and the pin plan
 check-abstract: $(V)/bfr.lef
-	$(PYTHON) scripts/check_floorplan.py --lef $(V)/bfr.lef
+	$(FLOORPLAN_CHECK) --lef $(V)/bfr.lef
 
 # Must fail on a copy of the abstract with one M3 obstruction put back inside
 # the keep-out
@@ -172,11 +175,17 @@ check-abstract-fails: $(V)/bfr.lef
 	perl -0pe 's/(\n  OBS\b.*?\n\s*LAYER M3 ;\n)/$$1     RECT  300 130 310 140 ;\n/s' $(V)/bfr.lef > $(B)/broken.lef
 	$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --lef $(B)/broken.lef,$(B)/broken_lef.txt,^FAIL abstract keep-out)
 
-signoff: views eco-views
+# Every release from this checkout: 1.0 and 1.1 must equal the recorded
+# digests, and the grade must keep 1.0's pins and straps
+signoff: views eco-views grade-views
+	$(MAKE) check-releases check-releases-fails
+	$(MAKE) check-dropin check-dropin-fails
 	$(MAKE) checks
 	$(MAKE) eco-checks
+	$(MAKE) grade-checks
 	signoff run signoff/bfr.toml -D flow=$(patsubst $(CURDIR)/%,%,$(B))
 	signoff run signoff/bfr_eco.toml -D eco=$(patsubst $(CURDIR)/%,%,$(E))
+	signoff run signoff/bfr_1600.toml -D grade=$(GRADE_DEF)
 
 # ----------------------------------------------------------------------------
 # Integration gates
@@ -211,9 +220,30 @@ image: $(B)/final/bfr.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/final/bfr.def LAYOUT_PNG=$(CURDIR)/doc/layout.png \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(B)/image.log 2>&1
 
-# The test command of the README
-ci: model-test cases-check proof function route-gate early check-floorplan check-floorplan-fails equivalence \
-    check-abstract check-abstract-fails eco-model-test eco-function eco-route-gate eco-equivalence
+# The test command of the README. Three independent streams run side by
+# side, each in order: the function checks of every configuration, the 1.0
+# layout and its 1.1 ECO, and the grade's layout. Each layout runs at the
+# flow's pinned thread count, so that its results repeat.
+CI_FUNCTION := model-test cases-check proof function eco-model-test eco-function grade-function
+CI_RELEASE  := route-gate early check-floorplan check-floorplan-fails equivalence check-abstract \
+               check-abstract-fails eco-route-gate eco-equivalence
+CI_GRADE    := grade-route-gate grade-early grade-check-floorplan grade-equivalence
+
+.PHONY: ci ci-sources ci-function ci-release ci-grade
+
+ci: ci-sources
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-release ci-grade
+
+ci-sources: eco-src grade-src check-grade-sources check-grade-sources-fails
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 $(CI_FUNCTION)
+
+ci-release:
+	$(MAKE) --no-print-directory -j1 $(CI_RELEASE)
+
+ci-grade:
+	$(MAKE) --no-print-directory -j1 $(CI_GRADE)
 
 equivalence: $(B)/final/bfr.def
 	$(call run_equivalence,$(B)/final/bfr.v)
@@ -351,8 +381,12 @@ G          := $(GRADE_BUILD)
 GRADE_RTL  := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_MAKE  = $(MAKE) --no-print-directory FLOW_BUILD=$(G) FLOW_GRADE=1600 FUNC_SDC=$(GRADE_SDC) \
               RTL_FILES="$(GRADE_RTL)" RTL_DEPS="$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_DEPS))" \
-              CLOCK_SDC=$(GRADE_SDC) CHECK_DIR=build/checks/grade BUMPS_FILE=$(G)/bfr.bumps.toml
+              CLOCK_SDC=$(GRADE_SDC) CHECK_DIR=build/checks/grade BUMPS_FILE=$(G)/bfr.bumps.toml \
+              OPT_ARGS='$(GRADE_OPT_ARGS)'
 GRADE_DEF   = $(patsubst $(CURDIR)/%,%,$(G))
+
+# Clock skew and SRAM clock window of the grade, from the specification
+GRADE_CLOCK_LIMITS = SKEW_MOST=30 LEAD_LEAST=20 LEAD_MOST=50
 
 .PHONY: grade-src grade-synth grade-place grade-route grade-final grade-views grade-checks \
         grade-equivalence grade-route-gate grade-early grade-function grade-signoff grade-image \
@@ -394,16 +428,20 @@ grade-check-floorplan: grade-src
 grade-early: grade-place
 	signoff run signoff/bfr_1600.toml -D grade=$(GRADE_DEF) --early $(G)/detail_place.def --out build/signoff/grade_early
 
-grade-function: grade-src
+grade-function: grade-src eco-src
 	signoff run signoff/bfr_1600.toml --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
 
 grade-image: grade-final
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(G)/final/bfr.def LAYOUT_PNG=$(CURDIR)/doc/layout_1600.png \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(G)/image.log 2>&1
 
+# The grid's bump feed points must be those of 1.0, since the grade keeps its
+# M8 and M9 straps; the files differ only in the generator's line
 grade-checks: grade-views
-	$(GRADE_MAKE) checks
-	$(PYTHON) scripts/check_floorplan.py $(G)/final/bfr.def
+	$(GRADE_MAKE) $(GRADE_CLOCK_LIMITS) checks
+	tail -n +2 $(G)/bfr.bumps.toml > $(G)/bumps_body.toml
+	tail -n +2 signoff/bfr.bumps.toml | cmp - $(G)/bumps_body.toml
+	$(PYTHON) scripts/check_floorplan.py --grade flow/grade_1600.tcl $(G)/final/bfr.def
 
 grade-signoff: grade-checks
 	signoff run signoff/bfr_1600.toml -D grade=$(GRADE_DEF)

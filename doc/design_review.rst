@@ -118,3 +118,33 @@ fixed in the interface specification or in the ECO's plan.
          fail the frozen placement and clock tree, and                 and two new flip-flops; each flip-flop joins a   16 chains of 903 and 904
          two flip-flops on one chain break the balance                 different 903-long chain
    ====  ==================================================  ========  ===============================================  ==============================================
+
+Release 1.2 adds a 1.6 GHz grade of the block, laid out anew at 625 ps on
+the 1.0 outline and pins. A review of its plan found the five cases below,
+and each was fixed in the plan before the grade's layout.
+
+.. table:: Release 1.2, the 1.6 GHz grade
+
+   ====  ==================================================  ========  ===============================================  ==============================================
+   Ref   Failing case                                        Severity  Fix                                              Covered by
+   ====  ==================================================  ========  ===============================================  ==============================================
+   S1    The drop-in pins and straps were neither rebuilt    Serious   The pins stage places every signal pin from      Sign-off ``frozen`` (pins, pin order, outline,
+         from 1.0 nor checked: a pin placer run on a new               ``flow/pin_plan.txt``, written from 1.0's        ports against 1.0's final DEF); ``make
+         netlist moves pins inside their spans, the                    final DEF; outline and M8 and M9 straps keep     check-dropin`` compares the LEF pins, the
+         floorplan check tests sides and layers only, and              1.0's settings                                   straps and the supply pins with 1.0's
+         an area goal would take a narrower die
+   S2    The port budgets kept in ps take 65 ps out of the   Serious   ``grade/ingress.patch`` and ``grade/pcd.patch``  The locked bench on the patched copy; the
+         paths from ``rpt_tvalid`` and ``pcd_rsp_ready``               keep both inputs off the wide load enables       port groups of the grade's slack reports
+         to wide load enables, which no pipeline stage                 (3 and 7 flip-flops), with the ports cycle for   (runs 12 and 13)
+         inside the block can reach                                    cycle as in 1.1
+   S3    The floorplan check's 63 +- 1% band leaves about    Moderate  The grade's utilization band is its own, 63 to   ``make grade-check-floorplan`` in CI on the
+         430 um2 of cells on the fixed outline, so one                 68%, derived in specification section 15         placed design and on the final DEF
+         pipeline stage in the lanes fails CI
+   S4    The grade's bench list was not held to 1.1's, so    Serious   The grade's design description runs 1.1's bench  ``make check-grade-sources`` in CI, with its
+         a grade that dropped a bench run could still pass             runs on 1.1's bench copy, made from the locked   self-test on a copy without one bench run
+                                                                       bench and ``eco/tb.patch`` alone
+   S5    "1.0 and 1.1 unchanged" rested on the record        Serious   ``make signoff`` compares the rebuilt DEFs,      ``make check-releases`` with its self-test on
+         check's 2% band, and a grade patch placed in                  netlists and GDS with digests of a rebuild of    a DEF with one cell moved by a site;
+         ``eco/`` would change 1.1                                     the 1.1 release commit; grade patches live in    ``make check-grade-sources`` (patches change
+                                                                       ``grade/`` and change ``rtl/`` only              only ``rtl/``)
+   ====  ==================================================  ========  ===============================================  ==============================================

@@ -599,3 +599,141 @@ of them 107 gates of the new cones, the two flip-flops and 151 repair
 buffers. It resized and moved no start cell and rerouted 568 nets. Setup at
 sign-off is +16.3 ps at SS and hold +11.9 ps at FF, as in 1.0. Runs record
 10 has the rounds and the figures against 1.0.
+
+15 Release 1.2: the 1.6 GHz grade
+=================================
+
+15.1 Targets
+------------
+
+Release 1.2 adds a faster grade of the block for a faster product of the
+chip. It has the function of release 1.1, ``ID`` included, and the same
+outline, pins, keep-out and M8 and M9 supply straps, so that the chip can
+take either grade without a change to its floorplan or bump plan. It is a
+new layout of its own, and releases 1.0 and 1.1 build from the same sources
+as before, to the same databases. The targets that differ from 1.1 are
+listed below. All others are those of section 1.
+
+.. table:: Targets of the 1.6 GHz grade
+
+   ===============================  =======================  =============================
+   Item                             Release 1.1              1.6 GHz grade
+   ===============================  =======================  =============================
+   Core clock at SS                 690 ps (1.45 GHz)        625 ps (1.6 GHz)
+   Crossings and reset ports        690 ps bound             625 ps bound
+   Port budgets                     310, 275 and 2,500 ps    the same, in ps
+   Clock skew at the flip-flops     35 ps                    30 ps
+   SRAM clock advance               20 to 50 ps              20 to 50 ps, with margin
+   Placed utilization               63% at RTL freeze        63 to 68%
+   SRAM power at full clock         2.0 and 3.5 mW           2.21 and 3.87 mW
+   ===============================  =======================  =============================
+
+15.2 Stage budget
+-----------------
+
+The stage budget of section 6.1 at 625 ps is given below. The items other
+than the period stay as they are, so the logic between two registers loses
+the whole 65 ps.
+
+.. table:: Stage budget at SS, 625 ps
+
+   ====================================  =========
+   Item                                  ps
+   ====================================  =========
+   Period                                625
+   Setup uncertainty                     -20
+   Scan flip-flop clock to output        -90
+   Scan flip-flop setup                  -40
+   Clock derate, 5% of unshared latency  -15
+   Logic before data derate              460
+   Logic after the 5% data derate        438
+   ====================================  =========
+
+At about 25 ps a gate in SLVT, that is some 17 gates. The trial of the 1.1
+RTL at 625 ps (runs record 12) found one unit over it after routing, the
+edge estimator, whose products and row sums each need more. The lanes, the
+rotator and the unpacker ended a few ps short and are closed by repair.
+
+15.3 Ports
+----------
+
+The delays outside the block do not shrink with its clock, so the port
+budgets stay in ps. An input of the report stream then leaves 625 - 310 - 20
+- 40 = 255 ps for its buffer and logic before the setup of its register, 65
+ps less than at 690 ps, and an input of the precoder port 290 ps. The two
+inputs that fanned out to wide load enables had no such margin:
+``rpt_tvalid`` reached the enables of the 136 flip-flops of the ingress
+boundary buffer (+18.3 ps at 690 ps in run 07, so about -47 ps at 625 ps),
+and ``pcd_rsp_ready`` those of the 128-bit response register, its tags, its
+valid flag and the FIFO pointer.
+
+Both are cut down in the RTL with the ports unchanged cycle for cycle. The
+boundary buffer's data registers load on registered state alone, the head
+whenever it is open and the skid whenever it is empty, and their valid flags
+say which contents count. ``rpt_tvalid`` then reaches ``head_valid``,
+``skid_valid`` and ``rpt_tready``. The precoder port keeps a head copy of
+the FIFO's first word, loaded every cycle, and a held copy, and a registered
+select picks the one that the port shows. ``pcd_rsp_ready`` then reaches the
+select, the valid flag, the read pointer, the empty flag and the release
+flag, seven flip-flops in all. The response outputs come from a 2:1 mux of
+registers, which the 275 ps output budget allows.
+
+15.4 Edge estimator
+-------------------
+
+The edge estimator gets one more pipeline stage. Each 12x12 product is
+formed as two 12x6 products against the low and high halves of its second
+operand, a new stage adds each pair of half products into the real and
+imaginary pair terms of one row, and the row sum then adds four pair terms
+and the first half's sum in place of eight products. The arithmetic is exact
+and the results are bit for bit those of 1.1. The phase of a segment edge
+reaches the column rotator one cycle later, and the rotator holds a tone at
+its head until the phase of its column is there, as before, so the maps, the
+order of completions and the throughput of 32 cycles per tone per lane are
+unchanged. No latency is seen at the ports beyond the one cycle by which a
+map with segment edges can complete later, which the interface specification
+leaves free.
+
+15.5 Clocks
+-----------
+
+The skew budget is taken as about 5% of the period, as 35 ps was at 690 ps,
+so the grade's clock check holds the flip-flops' clock arrivals within 30 ps
+at SS and FF.
+
+The SRAM clock window is derived from the macros' views, which ask 50 ps of
+setup and 50 ps of hold at every input and give the read data 218 ps after
+the clock. The advance ahead of the flip-flops' mean arrival adds to the
+hold slack of every register-to-SRAM path and takes as much from its setup
+slack. Its lower bound is set by hold: below about 20 ps the shortest paths
+into the macros, from a flip-flop's clock to output at FF and a short wire,
+need hold buffers, and these lie on the long paths into the same pins too.
+Its upper bound is the 50 ps of hold that the views ask, since a larger
+advance buys no hold and only takes setup from the input paths, whose budget
+is now 65 ps shorter. The read paths start at the advanced clock and keep
+over 300 ps in hand. Neither bound follows the period, so the window stays
+20 to 50 ps. The grade must hold every SRAM clock pin at least 2 ps inside
+it at both corners, where 1.0 left 0.3 ps at FF.
+
+15.6 Floorplan and utilization
+------------------------------
+
+The outline, rows, keep-out, macro places and M8 and M9 straps are those of
+1.0, and the pins stage places every signal pin from ``flow/pin_plan.txt``,
+which ``scripts/pin_plan.py`` writes from the 1.0 final DEF, shape for
+shape. The trial's placed standard cells took 64.5% of the core less the
+keep-out on its final DEF (1.0: 63.7%). The grade's utilization may lie from
+1.0's 63% up to 68%, the placer's density target, so that every placement
+bin keeps free sites for repair and the tree, and the floorplan check holds
+the placed design and the final DEF to that band. The limit of the
+specification, 70%, is not approached.
+
+15.7 Power
+----------
+
+The macros' power at full clock scales with the clock, to 2.21 mW for each
+``fakeram_256x64`` and 3.87 mW for each ``fakeram_256x128``. The logic's
+dynamic power scales likewise, so the block is expected to draw about 10%
+more than 1.1's 155 mW, some 170 mW, and the static drop to rise from 2.28%
+to about 2.5% on the same grid and bump feed points, within the 3% limit.
+These figures rest on the SRAMs' typical-only views and are estimates.

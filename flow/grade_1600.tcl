@@ -5,6 +5,15 @@
 set func_sdc $project_dir/constraints/bfr_1600_func.sdc
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline, keep-out and rows of 1.0. The grade's placed utilization may lie
+# between 1.0's 63% and the placer's density target of 68%, which leaves
+# every bin some free sites for repair and the tree.
+set utilization_target    0.655
+set utilization_tolerance 0.025
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Every signal pin where release 1.0 has it

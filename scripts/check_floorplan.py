@@ -552,6 +552,7 @@ def main():
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--lef", help="abstract view to check against the keep-out and pin plan")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
+    parser.add_argument("--grade", help="a speed grade's settings, read over the block's")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     arguments = parser.parse_args()
     if not arguments.def_file and not arguments.lef:
@@ -560,6 +561,8 @@ def main():
     report = Report()
     try:
         settings = read_settings(arguments.settings)
+        if arguments.grade:
+            settings.update(read_settings(arguments.grade))
         sizes = read_lef_sizes(glob.glob(os.path.join(arguments.platform, "lef", "*.lef")))
         design = Def(arguments.def_file) if arguments.def_file else None
         abstract = Abstract(arguments.lef) if arguments.lef else None
