@@ -62,6 +62,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # pin makes them do once the tree is built
 set_clock_latency 0 [all_clocks]
 
+# A speed grade may map against a larger setup uncertainty than its SDC's,
+# which the layout then has in hand against wires, the tree and its derate
+if {[info exists env(SYNTH_SETUP_UNCERTAINTY)]} {
+  set_clock_uncertainty -setup $env(SYNTH_SETUP_UNCERTAINTY) [get_clocks clk_core]
+}
+
 # The clock gates are instantiated by the source
 set_dont_touch [get_cells -hierarchical *u_icg*]
 

@@ -31,6 +31,10 @@ export OPT_ARGS = -area_per_period 10
 # datapaths end a few ps short after routing at the lower price
 GRADE_OPT_ARGS = -area_per_period 20 -effort high
 
+# Its synthesis maps against 45 ps of setup uncertainty, the SDC's 20 and 25
+# more, which left the placed design 20 ps better after repair
+GRADE_SYNTH_UNCERTAINTY = 45
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
