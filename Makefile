@@ -382,7 +382,7 @@ GRADE_RTL  := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_MAKE  = $(MAKE) --no-print-directory FLOW_BUILD=$(G) FLOW_GRADE=1600 FUNC_SDC=$(GRADE_SDC) \
               RTL_FILES="$(GRADE_RTL)" RTL_DEPS="$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_DEPS))" \
               CLOCK_SDC=$(GRADE_SDC) CHECK_DIR=build/checks/grade BUMPS_FILE=$(G)/bfr.bumps.toml \
-              OPT_ARGS='$(GRADE_OPT_ARGS)'
+              OPT_ARGS='$(GRADE_OPT_ARGS)' SYNTH_SETUP_UNCERTAINTY=$(GRADE_SYNTH_UNCERTAINTY)
 GRADE_DEF   = $(patsubst $(CURDIR)/%,%,$(G))
 
 # Clock skew and SRAM clock window of the grade, from the specification
@@ -419,8 +419,9 @@ grade-views: grade-src
 grade-equivalence: grade-src
 	$(GRADE_MAKE) equivalence
 
+# On the final database, whose last detailed route is the ECO stage's
 grade-route-gate: grade-src
-	GATE_NAME=bfr_1600 $(GRADE_MAKE) route-gate
+	GATE_NAME=bfr_1600 GATE_DRC=eco_drc.rpt $(GRADE_MAKE) GATE_STAGE=final/bfr route-gate
 
 grade-check-floorplan: grade-src
 	$(GRADE_MAKE) check-floorplan

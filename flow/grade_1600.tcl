@@ -18,3 +18,11 @@ set utilization_tolerance 0.025
 # ----------------------------------------------------------------------------
 # Every signal pin where release 1.0 has it
 set pin_plan $flow_dir/pin_plan.txt
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+# At 625 ps the scan outputs' paths with scan mode free took most of the
+# tree stage's repair, for paths that no mode times, so the flow holds scan
+# mode at 0 in the functional mode
+set scan_mode_free 0

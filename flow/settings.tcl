@@ -167,7 +167,11 @@ set recover_thresholds {120 80 50 30}
 # ----------------------------------------------------------------------------
 # Reads the kit for both corners and a stage's database, and times it at SS
 # (setup) and FF (hold) in the functional mode. Scan enable and scan mode stay
-# free there, so that repair also sees the paths that only scan uses.
+# free there, so that repair also sees the paths that only scan uses. A grade
+# may hold scan mode at 0, as sign-off does in this mode: its scan outputs
+# are then constant, and the shift mode times them once the tree stands.
+set scan_mode_free 1
+
 proc read_kit {{corners {ss ff}}} {
   global tech_lef platform_dir lib_dir vt_tags corner_files sram_cells threads
   set_thread_count $threads
@@ -201,11 +205,13 @@ proc set_wire_values {} {
 }
 
 proc read_constraints {} {
-  global func_sdc
+  global func_sdc scan_mode_free
   set_mode func
   read_sdc $func_sdc
   unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports scan_mode]
+  if {$scan_mode_free} {
+    unset_case_analysis [get_ports scan_mode]
+  }
 }
 
 # One set of extraction rules serves both corners on this kit. The timer takes
