@@ -737,3 +737,16 @@ dynamic power scales likewise, so the block is expected to draw about 10%
 more than 1.1's 155 mW, some 170 mW, and the static drop to rise from 2.28%
 to about 2.5% on the same grid and bump feed points, within the 3% limit.
 These figures rest on the SRAMs' typical-only views and are estimates.
+
+15.8 Results
+------------
+
+The grade's database of run 13 (flow of commit 4baf866) passed the whole
+sign-off at 625 ps with +17.9 ps of setup slack at SS and +11.7 ps of hold
+slack at FF, at 64.3% placed utilization, with RVT at 65.0% and SLVT at
+20.5% after Vt recovery, 173.9 mW on the workload and 2.30 mW of leakage at
+TT, and a static drop of 2.56%. The power, leakage and drop rest on the
+SRAMs' typical-only views and are estimates. The skew was 17.4 ps at both
+corners. The SRAM window of section 15.5 was missed on the report buffers
+at FF, where the advance was 11.4 to 26.3 ps against 32.7 to 49.7 ps at SS
+(runs record 13, section 5).

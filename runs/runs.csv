@@ -32,3 +32,12 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 10,9be2d40,2,eco,9.5,0.0,11.9,0,0,,202420,"1.1 functional ECO on the rebuilt 1.0 database: four rounds, 260 cells in, 32 out, 568 nets rerouted; cells include fill and taps"
 10,9be2d40,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"1.1 configuration: whole run with --record (drc and lvs failed on a stale GDS), then the release run, SIGNOFF PASS with 30 passed; cells are standard cells without taps and fill"
 11,8013ed5,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (29 passed, run 07 figures) and 1.1 (30 passed); ECO DEF equal to run 10's"
+12,8222d4b,2,detail_place,-11.6,-495.3,5.0,,,30329,96036,"1.6 GHz grade trial: 1.1 RTL at 625 ps on the 1.0 floorplan and settings; flow timing, area with macros"
+12,8222d4b,2,eco,-16.1,-489.1,11.6,0,0,30780,208067,"grade trial after the routed repair round; cells include fill and taps"
+12,8222d4b,2,signoff slack and electrical only,-12.0,-150,,0,,,,"grade trial final database: electrical passed, setup failed in the edge estimator"
+13,trial,2,eco,-17.5,-1218.7,12.2,0,0,30688,206242,"grade try A: ingress and precoder patches, repair margin 10 ps"
+13,trial,2,detail_place,-13.7,-811.1,3.2,,,30371,96226,"grade try B: repair price 20 and more rounds, margin 5 ps; stopped at the tree"
+13,trial,2,eco,15.9,0.0,12.7,0,0,31446,199411,"grade try C: edge estimator patch; sign-off slack and electrical passed on its final database"
+13,4baf866,2,eco,18.4,0.0,12.3,0,0,31582,204400,"grade try D: synthesis against 45 ps of uncertainty, scan mode held; the grade's database"
+13,4baf866,2,signoff,17.9,0.0,11.7,0,0,14462,92787,"grade whole sign-off with --record: SIGNOFF PASS, 29 passed; the project's clock check failed the SRAM window at FF"
+13,trial,2,eco,17.8,0.0,13.1,0,0,31628,204139,"grade try E on try D: a relay halfway on each SRAM feed; SRAM advance 10 to 24 ps at FF on the report buffers; not kept"
