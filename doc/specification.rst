@@ -748,5 +748,5 @@ slack at FF, at 64.3% placed utilization, with RVT at 65.0% and SLVT at
 TT, and a static drop of 2.56%. The power, leakage and drop rest on the
 SRAMs' typical-only views and are estimates. The skew was 17.4 ps at both
 corners. The SRAM window of section 15.5 was missed on the report buffers
-at FF, where the advance was 11.4 to 26.3 ps against 32.7 to 49.7 ps at SS
+at FF, where the advance was 11.4 to 27.6 ps against 32.7 to 49.7 ps at SS
 (runs record 13, section 5).
