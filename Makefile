@@ -420,7 +420,7 @@ grade-equivalence: grade-src
 	$(GRADE_MAKE) equivalence
 
 # On the final database, whose last detailed route is the ECO stage's
-grade-route-gate: grade-src
+grade-route-gate: grade-final
 	GATE_NAME=bfr_1600 GATE_DRC=eco_drc.rpt $(GRADE_MAKE) GATE_STAGE=final/bfr route-gate
 
 grade-check-floorplan: grade-src
