@@ -345,3 +345,56 @@ view. The two views carry the same clock energy (1.345 pJ an edge) and
 leakage (128.9 uW), which make up nearly all of it, so each SRAM counts about
 4.0 mW in them whatever its size. The 108.5 mW of run 07 holds both shares, and the IR analysis therefore counted more SRAM current than the
 stated power alone.
+
+11 Release 1.2: the 1.6 GHz grade
+=================================
+
+Release 1.2 adds a 1.6 GHz grade of the block for the faster product of the
+chip: ``clk_core`` at 625 ps at SS, 0.63 V, 100 C, with the function of
+release 1.1, ``ID`` included. It is a new layout of its own and comes with
+its own views, which ``make grade-views`` writes into
+``build/grade/views/`` with the file names of section 2. Either grade can
+stand in the same slot, and the table below lists what the chip sees of
+each.
+
+.. table:: The 1.6 GHz grade against release 1.1
+
+   ==============================  ====================================  ==============================
+   Item                            1.6 GHz grade                         Release 1.1
+   ==============================  ====================================  ==============================
+   ``clk_core`` period at SS       625 ps                                690 ps
+   Ports, pins, outline, keep-out  Those of 1.0, shape for shape         Those of 1.0
+   M8 and M9 supply straps         Those of 1.0                          Those of 1.0
+   Bump feed points for IR         Those of 1.0 (own bump check)         Those of 1.0
+   Port budgets                    310, 275 and 2,500 ps, as 1.1         310, 275 and 2,500 ps
+   Registers and behaviour         As 1.1                                Section 1
+   Scan chains                     16 chains of 937 and 938              903 and 904
+   Insertion delay, ``clk_core``   204.0 ps SS, 132.6 ps FF (mean)       206.8 ps SS, 133.6 ps FF
+   Insertion delay, ``clk_apb``    213.3 ps SS, 124.6 ps FF (mean)       274.8 ps SS, 142.7 ps FF
+   Power on the workload, TT       173.9 mW, estimate                    155.4 mW, estimate
+   Leakage at TT                   2.30 mW, estimate                     2.22 mW, estimate
+   Static IR drop                  2.56%, estimate                       2.28%, estimate
+   ==============================  ====================================  ==============================
+
+The grade's figures come from run 13 (flow of commit 4baf866): its whole
+sign-off run for the timing, power, leakage and drop, and the project's
+clock check on the final database for the insertion delays, taken as in
+section 4. The drop-in check (``make check-dropin``) compared the grade's
+abstract view and final DEF with 1.0's and found the outline, all 351 pins
+with their 437 shapes, the M8 and M9 straps of both supplies and the supply
+pins equal. Sign-off's ``frozen`` check found the ports, pin shapes, pin
+order and outline of 1.0's final DEF kept.
+
+The grade's timing models hold the 625 ps core clock, and its constraint
+views its own budget references, which are other registers than those of
+section 5. The chip must time the grade from the grade's views, not from
+1.1's. The grade draws about 12% more than 1.1 on the same workload, and
+its static drop is still within the block's 3%, so the chip's bumps must
+land on the straps at the pitch of section 10 for it too.
+
+The grade misses one target of its own specification: the SRAM clock pins
+of the report buffers are clocked as little as 11.4 ps ahead of the
+flip-flops' mean at FF, against a window of 20 to 50 ps with 2 ps of margin.
+Sign-off timed every SRAM pin against its views at SS and FF and met setup
+and hold there. The grade is therefore not signed off, and the miss is
+listed in ``tb/pending``.
