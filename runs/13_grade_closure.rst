@@ -59,8 +59,8 @@ and hold slack at FF, in ps, at each stage.
    12    Trial: 1.1 RTL, 1.0 settings                   -11.6     -33.5  -17.8   -16.1  11.6   30,780
    A     Ingress and precoder patches, repair margin    -15.5     -26.4  -20.1   -17.5  12.2   30,688
          10 ps
-   B     Margin back to 5 ps, repair price 20 and more  -13.7     stopped
-         rounds
+   B     Margin back to 5 ps, repair price 20 and more  -13.7
+         rounds, stopped at the tree
    C     Edge estimator patch                           -13.9     -29.3  +13.2   +15.9  12.7   31,446
    D     Synthesis against 45 ps of uncertainty, scan   +6.8      +2.7   +15.2   +18.4  12.3   31,582
          mode held throughout (commit 4baf866)
