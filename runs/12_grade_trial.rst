@@ -30,7 +30,7 @@ it, and the ECO stage on the routed, extracted database.
 .. table:: Worst setup slack by unit at SS, run 12
 
    ======================  =========  ===============  ======  ==========
-   Unit                    Placement  Detailed place   Tree   ECO stage
+   Unit                    Placement  Detailed place   Tree    ECO stage
    ======================  =========  ===============  ======  ==========
    Phase accumulator       -115.6     +19.3            >0      >0
    Precoder port           -120.7     +25.3            >0      >0
@@ -57,7 +57,7 @@ The port paths, timed from the mean clock arrival, are listed below in ps.
 .. table:: Port paths at SS, run 12
 
    ==============================  =========  ===============  ======  ==========
-   Paths                           Placement  Detailed place   Tree   ECO stage
+   Paths                           Placement  Detailed place   Tree    ECO stage
    ==============================  =========  ===============  ======  ==========
    Report stream inputs            +56.2      +45.3            -1.6    +4.5
    Precoder port inputs            +56.9      +58.0            +7.9    +25.8
