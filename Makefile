@@ -385,8 +385,9 @@ GRADE_MAKE  = $(MAKE) --no-print-directory FLOW_BUILD=$(G) FLOW_GRADE=1600 FUNC_
               OPT_ARGS='$(GRADE_OPT_ARGS)' SYNTH_SETUP_UNCERTAINTY=$(GRADE_SYNTH_UNCERTAINTY)
 GRADE_DEF   = $(patsubst $(CURDIR)/%,%,$(G))
 
-# Clock skew and SRAM clock window of the grade, from the specification
-GRADE_CLOCK_LIMITS = SKEW_MOST=30 LEAD_LEAST=20 LEAD_MOST=50
+# Clock skew and SRAM clock window of the grade, from the specification:
+# each SRAM clock pin at least 2 ps inside the window of 20 to 50 ps
+GRADE_CLOCK_LIMITS = SKEW_MOST=30 LEAD_LEAST=22 LEAD_MOST=48
 
 .PHONY: grade-src grade-synth grade-place grade-route grade-final grade-views grade-checks \
         grade-equivalence grade-route-gate grade-early grade-function grade-signoff grade-image \
@@ -436,9 +437,9 @@ grade-image: grade-final
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(G)/final/bfr.def LAYOUT_PNG=$(CURDIR)/doc/layout_1600.png \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(G)/image.log 2>&1
 
-# The grid's bump feed points must be those of 1.0, since the grade keeps its
-# M8 and M9 straps; the files differ only in the generator's line
-# A miss that tb/pending lists under the check's key is reported as open
+# A clock check miss that tb/pending lists under its key is reported as
+# open. The grid's bump feed points must be those of 1.0, since the grade
+# keeps its M8 and M9 straps; the files differ only in the generator's line.
 grade-checks: grade-views
 	$(GRADE_MAKE) scan-flush vt-mix bumps xreset
 	$(GRADE_MAKE) $(GRADE_CLOCK_LIMITS) clock-check || \
