@@ -135,22 +135,25 @@ ps at SS and at FF) and failed the SRAM window on the report buffers::
    FAIL SRAM u_rbuf.g_bank[7].u_sram.u_macro 49.7 ps ahead (22 to 48)     at SS
 
 The advances by pair are listed below in ps, for try C (the structure of
-1.0 on another placement), try D and try E (a relay halfway up each feed).
+1.0 on another placement), try D, try E (a relay halfway up each feed) and
+try F (each feed wire drawn at twice the width and spacing). Tries E and F
+are try D's netlist and flow with that one change, judged after the ECO
+stage's size search on the extracted layout.
 
 .. table:: SRAM clock advance by pair, SS / FF
 
-   ==========================  ===============  ===============  ===============
-   Pair                        Try C            Try D            Try E
-   ==========================  ===============  ===============  ===============
-   Maps 0 and 1                32.7 / 24.0      33.4 / 22.4      43.6 / 26.0
-   Maps 2 and 3                39.6 / 25.1      44.5 / 27.0      36.8 / 22.9
-   Maps 4 and 5                34.3 / 27.2      40.6 / 29.3      41.2 / 29.3
-   Maps 6 and 7                47.4 / 25.0      47.3 / 30.0      42.1 / 28.2
-   Report buffers 0 and 1      48.5 / 21.2      32.7 / 11.4      22.9 / 9.8
-   Report buffers 2 and 3      47.1 / 22.2      46.5 / 23.6      33.4 / 18.5
-   Report buffers 4 and 5      45.7 / 23.2      42.0 / 19.9      31.4 / 16.3
-   Report buffers 6 and 7      46.1 / 26.2      48.4 / 26.3      38.2 / 23.6
-   ==========================  ===============  ===============  ===============
+   ==========================  ===============  ===============  ===============  ===============
+   Pair                        Try C            Try D            Try E            Try F
+   ==========================  ===============  ===============  ===============  ===============
+   Maps 0 and 1                32.7 / 24.0      33.4 / 22.4      43.6 / 26.0      43.8 / 26.4
+   Maps 2 and 3                39.6 / 25.1      44.5 / 27.0      36.8 / 22.9      43.0 / 25.8
+   Maps 4 and 5                34.3 / 27.2      40.6 / 29.3      41.2 / 29.3      41.7 / 30.2
+   Maps 6 and 7                47.4 / 25.0      47.3 / 30.0      42.1 / 28.2      46.5 / 29.5
+   Report buffers 0 and 1      48.5 / 21.2      32.7 / 11.4      22.9 / 9.8       32.1 / 10.9
+   Report buffers 2 and 3      47.1 / 22.2      46.5 / 23.6      33.4 / 18.5      46.1 / 23.5
+   Report buffers 4 and 5      45.7 / 23.2      42.0 / 19.9      31.4 / 16.3      43.6 / 21.3
+   Report buffers 6 and 7      46.1 / 26.2      48.4 / 26.3      38.2 / 23.6      49.2 / 29.4
+   ==========================  ===============  ===============  ===============  ===============
 
 The four report buffer pairs hang on one level-2 tree buffer, 94 to 184 um
 from their pins, and their advance at FF is 0.35 to 0.54 of that at SS,
@@ -160,9 +163,17 @@ the window's middle at the two corners and cannot bring both inside: on
 pair 4 it ended at the largest pin and feed buffers. Try E split each feed
 with a relay, which brought the two corners closer (SS less FF 12 to 18 ps
 on every pair) but added a cell delay that left the report buffers' pairs
-late at both corners, so it was not kept. The miss stands in ``tb/pending``
+late at both corners, so it was not kept. The clock path of
+``u_rbuf.g_bank[0]`` on try D, without derates, shows where the advance
+goes: the feed buffer and the 184 um wire to the pin buffer take 42.5 and
+65.6 ps at SS against 33.9 and 47.9 ps at FF, about 40 ps of it wire delay
+that is alike at both corners. Try F drew the feed wires at twice the width
+and spacing and moved the report buffers' advance by less than 2 ps, so the
+wider rule did not reach that delay either, and it was not kept. The tap
+of these pairs has to move closer to their pins: a tree buffer of a lower
+level in the northwest whose input arrives early enough, chosen by its
+arrival as well as its distance, is the next step. The miss stands in ``tb/pending``
 under ``grade-clock-check``. Sign-off's timing, which times every SRAM pin
 against its views, passed setup and hold at both corners on the same
 database, so the miss is of the specification's window, not of a timing
-check. A tap one level higher for these four pairs, together with the
-relay, is the next step.
+check.
