@@ -165,9 +165,10 @@ with a relay, which brought the two corners closer (SS less FF 12 to 18 ps
 on every pair) but added a cell delay that left the report buffers' pairs
 late at both corners, so it was not kept. The clock path of
 ``u_rbuf.g_bank[0]`` on try D, without derates, shows where the advance
-goes: the feed buffer and the 184 um wire to the pin buffer take 42.5 and
-65.6 ps at SS against 33.9 and 47.9 ps at FF, about 40 ps of it wire delay
-that is alike at both corners. Try F drew the feed wires at twice the width
+goes: the feed buffer's stage and the pin buffer's stage, with the 184 um
+wire between them, take 42.5 and 65.6 ps at SS against 33.9 and 47.9 ps at
+FF, a ratio of 1.3 where the tree's cells scale by about 1.55, so some 40 ps
+of it is wire delay that is alike at both corners. Try F drew the feed wires at twice the width
 and spacing and moved the report buffers' advance by less than 2 ps, so the
 wider rule did not reach that delay either, and it was not kept. The tap
 of these pairs has to move closer to their pins: a tree buffer of a lower
