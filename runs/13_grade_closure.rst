@@ -171,9 +171,13 @@ FF, a ratio of 1.3 where the tree's cells scale by about 1.55, so some 40 ps
 of it is wire delay that is alike at both corners. Try F drew the feed wires at twice the width
 and spacing and moved the report buffers' advance by less than 2 ps, so the
 wider rule did not reach that delay either, and it was not kept. The tap
-of these pairs has to move closer to their pins: a tree buffer of a lower
-level in the northwest whose input arrives early enough, chosen by its
-arrival as well as its distance, is the next step. The miss stands in ``tb/pending``
+of these pairs would have to move closer to their pins, but on try D's
+tree the buffers within 120 um of the pins of ``u_rbuf.g_bank[0]`` have
+input arrivals of 125 to 180 ps at SS (86 to 123 ps at FF), while a feed
+and a pin buffer would need a tap of about 100 ps at SS to land mid-window.
+The present tree has no tap there that is both close enough and early
+enough, so the report buffers need a branch of the tree planned for them,
+which is the next step. The miss stands in ``tb/pending``
 under ``grade-clock-check``. Sign-off's timing, which times every SRAM pin
 against its views, passed setup and hold at both corners on the same
 database, so the miss is of the specification's window, not of a timing
