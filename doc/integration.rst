@@ -387,7 +387,9 @@ order and outline of 1.0's final DEF kept.
 
 The grade's timing models hold the 625 ps core clock, and its constraint
 views its own budget references, which are other registers than those of
-section 5. The chip must time the grade from the grade's views, not from
+section 5: ``u_unpack.context_read$_SDFFE_PP0P_`` for ``clk_core`` and for
+the shift clock, and ``u_bridge.apb_prdata[6]$_DFFE_PP_`` for ``clk_apb``
+(views of run 14). The chip must time the grade from the grade's views, not from
 1.1's. The grade draws about 12% more than 1.1 on the same workload, and
 its static drop is still within the block's 3%, so the chip's bumps must
 land on the straps at the pitch of section 10 for it too.

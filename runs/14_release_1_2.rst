@@ -69,3 +69,42 @@ The grade's clock check ran with the plain window of 20 to 50 ps and failed
 on ``u_rbuf.g_bank[0]``, ``[1]`` and ``[4]`` at FF (11.4, 11.6 and 19.9 ps),
 as in run 13. ``tb/pending`` lists it, so the make reported it as open and
 went on.
+
+4 Sign-off
+==========
+
+The three whole sign-off runs, one after the other, gave::
+
+   SIGNOFF PASS bfr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bfr_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bfr_1600: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The ``lock`` check had nothing to compare in the clone, which had no lock
+folder beside it; ``signoff lock`` passed in the work tree on the same
+files. The ``record`` check passed in all three (18 of 18 for the grade),
+and the main figures were those of runs 07, 10 and 13, as listed below.
+
+.. table:: Sign-off figures, run 14
+
+   ======================  ============  ============  ================
+   Figure                  1.0           1.1           1.6 GHz grade
+   ======================  ============  ============  ================
+   Period                  690 ps        690 ps        625 ps
+   Setup slack, SS         +16.2 ps      +16.3 ps      +17.9 ps
+   Hold slack, FF          +11.9 ps      +11.9 ps      +11.7 ps
+   Placed cells            86,448        86,676        92,787
+   Power, workload, TT     155.4 mW      155.4 mW      173.9 mW
+   Leakage, TT             2.22 mW       2.22 mW       2.30 mW
+   Static IR drop          2.28%         2.28%         2.56%
+   ======================  ============  ============  ================
+
+Power, leakage and drop rest on the SRAMs' typical-only views and are
+estimates. The whole ``make signoff`` took 126 minutes.
+
+5 What is open
+==============
+
+Sign-off passed for every release, and the project's own checks passed on
+every database but one: the grade's SRAM clock window at FF (section 3 and
+run 13, section 5), which ``tb/pending`` lists. The grade is therefore not
+signed off, and ``signoff run --release`` was not run on its configuration.

@@ -42,3 +42,6 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 13,4baf866,2,signoff,17.9,0.0,11.7,0,0,14462,92787,"grade whole sign-off with --record: SIGNOFF PASS, 29 passed; the project's clock check failed the SRAM window at FF"
 13,trial,2,eco,17.8,0.0,13.1,0,0,31628,204139,"grade try E on try D: a relay halfway on each SRAM feed; SRAM advance 10 to 24 ps at FF on the report buffers; not kept"
 13,trial,2,eco,18.7,0.0,11.7,0,0,31636,201515,"grade try F on try D: SRAM feed wires at twice the width and spacing; report buffers' SRAM advance moved by under 2 ps; not kept"
+14,cc7e054,2,signoff,16.2,0.0,11.9,0,0,13245,86448,"make signoff from a clean clone: 1.0 SIGNOFF PASS (28 passed), digests equal to the recorded ones"
+14,cc7e054,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"make signoff from a clean clone: 1.1 SIGNOFF PASS (29 passed), digests equal to the recorded ones"
+14,cc7e054,2,signoff,17.9,0.0,11.7,0,0,14462,92787,"make signoff from a clean clone: 1.6 GHz grade SIGNOFF PASS (29 passed); own clock check open on the SRAM window"
