@@ -688,9 +688,11 @@ imaginary pair terms of one row, and the row sum then adds four pair terms
 and the first half's sum in place of eight products. The arithmetic is exact
 and the results are bit for bit those of 1.1. The phase of a segment edge
 reaches the column rotator one cycle later, and the rotator holds a tone at
-its head until the phase of its column is there, as before, so the maps, the
-order of completions and the throughput of 32 cycles per tone per lane are
-unchanged. No latency is seen at the ports beyond the one cycle by which a
+its head until the phase of its column is there, as before, so the maps and
+the throughput of 32 cycles per tone per lane are unchanged: the locked
+bench's runs on the patched copy are bit-exact and print the same cycles per
+report. The order of completions was not checked apart from what the bench
+checks. No latency is seen at the ports beyond the one cycle by which a
 map with segment edges can complete later, which the interface specification
 leaves free.
 
