@@ -54,6 +54,13 @@ set ::clock_tree_built 1
 # the register tree for two buffers, and the advance is mostly cell delay,
 # which scales with the corner as the tree does. Both buffers are sized on
 # the extracted layout after routing (eco.tcl).
+#
+# Where the pins lie far from every level-2 buffer, that feed is itself a long
+# wire. A grade may then offer each pair a tap one level up, which is earlier,
+# and relay buffers at even steps along the way, which cut the wire into
+# stretches short enough to be mostly cell delay. The branch of each pair is
+# then chosen by trial on the placement's wire estimate, sized as the ECO
+# stage sizes it.
 proc place_cell {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -89,14 +96,20 @@ proc tree_level {inst} {
   }
 }
 
-set taps {}
+# Tree buffers at each level that may feed a pair
+foreach level $sram_tap_levels {
+  set taps($level) {}
+}
 foreach inst [$block getInsts] {
   if {![string match $cts_tap_pattern [[$inst getMaster] getName]]} continue
-  if {[tree_level $inst] != $sram_tap_level} continue
+  set level [tree_level $inst]
+  if {![info exists taps($level)]} continue
   lassign [$inst getLocation] x y
-  lappend taps [list $inst $x $y]
+  lappend taps($level) [list $inst $x $y]
 }
-puts "[llength $taps] tree buffers at level $sram_tap_level"
+foreach level $sram_tap_levels {
+  puts "[llength $taps($level)] tree buffers at level $level"
+}
 
 # Pairs: pins of one channel lie within the reach of the first one found
 set groups {}
@@ -118,10 +131,8 @@ foreach pin $sram_clock_pins {
   }
 }
 
-set sram_buffers {}
-set index 0
-foreach group $groups {
-  set pins [lindex $group 1]
+# Centroid of a pair's pins and the tree buffer of one level nearest to it
+proc pin_centroid {pins} {
   set sum_x 0
   set sum_y 0
   foreach pin $pins {
@@ -129,22 +140,35 @@ foreach group $groups {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
+  list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
+proc nearest_tap {level x y} {
+  global taps
   set nearest ""
   set nearest_distance 1e12
-  foreach tap $taps {
+  foreach tap $taps($level) {
     lassign $tap inst tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$distance < $nearest_distance} {
       set nearest_distance $distance
-      set nearest $inst
-      set nearest_x $tap_x
-      set nearest_y $tap_y
+      set nearest [list $inst $tap_x $tap_y $distance]
     }
   }
+  return $nearest
+}
+
+# One pair's branch: the pin buffer at the pins, the feed buffer beside the
+# tap, driven from the tap's input net, and relays at even steps along the way
+# between them, first along the tap's row and then up the pins' channel, so
+# that no stretch of wire carries more than a third of the way. Returns the
+# new cells and nets.
+proc build_branch {index pins tap relays} {
+  global sram_pair_buffer sram_feed_buffer
+  lassign [pin_centroid $pins] x y
+  lassign $tap nearest tap_x tap_y distance
   set buffer [place_cell $sram_pair_buffer sram_clkbuf_pair_$index $x $y]
-  set feed [place_cell $sram_feed_buffer sram_clkbuf_feed_$index $nearest_x $nearest_y]
+  set feed [place_cell $sram_feed_buffer sram_clkbuf_feed_$index $tap_x $tap_y]
   set net [clock_net sram_clock_pair_$index]
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
@@ -152,11 +176,147 @@ foreach group $groups {
   }
   set feed_net [clock_net sram_clock_feed_$index]
   [$feed findITerm Y] connect $feed_net
+  set cells [list $buffer $feed]
+  set nets [list $net $feed_net]
+  set run [expr {abs($x - $tap_x)}]
+  for {set step 1} {$step <= $relays} {incr step} {
+    set along [expr {$distance * $step / ($relays + 1.0)}]
+    if {$along <= $run} {
+      set relay_x [expr {$tap_x + ($x > $tap_x ? $along : -$along)}]
+      set relay_y $tap_y
+    } else {
+      set relay_x $x
+      set relay_y [expr {$tap_y + ($y > $tap_y ? 1 : -1) * ($along - $run)}]
+    }
+    set relay [place_cell $sram_feed_buffer sram_clkbuf_relay_${index}_$step $relay_x $relay_y]
+    [$relay findITerm A] connect $feed_net
+    set feed_net [clock_net sram_clock_relay_${index}_$step]
+    [$relay findITerm Y] connect $feed_net
+    lappend cells $relay
+    lappend nets $feed_net
+  }
   [$buffer findITerm A] connect $feed_net
   [$feed findITerm A] connect [[$nearest findITerm A] getNet]
-  puts [format "SRAM pair %d: %d pins from %s, %.0f um away" $index [llength $pins] [$nearest getName] \
-    [expr {$nearest_distance / 1000.0}]]
-  lappend sram_buffers $buffer $feed
+  list $cells $nets
+}
+
+proc remove_branch {branch pins} {
+  lassign $branch cells nets
+  foreach pin $pins {
+    [sta::sta_to_db_pin $pin] disconnect
+  }
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Worst distance of the pins' advance from the window's middle at SS and FF,
+# in half-widths, against the flip-flops' mean taken before the trials
+proc branch_score {pins} {
+  global flop_mean sram_lead_min sram_lead_max clock_late_derate
+  set middle [expr {($sram_lead_min + $sram_lead_max) / 2.0}]
+  set half   [expr {($sram_lead_max - $sram_lead_min) / 2.0}]
+  set score 0
+  foreach pin $pins {
+    foreach corner {ss ff} {
+      set lead [expr {($flop_mean($corner) - [arrival $pin $corner]) / $clock_late_derate}]
+      set score [expr {max($score, abs($lead - $middle) / $half)}]
+    }
+  }
+  return $score
+}
+
+# Sizes of the pin buffer, then the feed buffer and the relays, then the pin
+# buffer again, each chosen from the menu with the others held, as the ECO
+# stage's first round sizes them on the extracted wires
+proc size_branch {cells pins} {
+  global sram_size_menu
+  foreach cell [list {*}$cells [lindex $cells 0]] {
+    set best_score 1e9
+    foreach name $sram_size_menu {
+      $cell swapMaster [[ord::get_db] findMaster $name]
+      set score [branch_score $pins]
+      if {$score < $best_score} {
+        set best_score $score
+        set best $name
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best]
+  }
+  list [lmap cell $cells { [$cell getMaster] getName }] $best_score
+}
+
+# Each pair takes the tap level and number of relays whose branch, built
+# trial-wise for all pairs at once on the placement's wire estimate and sized
+# as above, puts its pins nearest the window's middle at SS and FF alike. With
+# one choice, as in the block's own settings, the branch is built without a
+# trial and sized after routing only.
+set choices {}
+foreach level $sram_tap_levels {
+  for {set relays 0} {$relays <= $sram_relay_most} {incr relays} {
+    lappend choices [list $level $relays]
+  }
+}
+set best {}
+if {[llength $choices] > 1} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    set flop_mean($corner) [mean_clock_arrival clk_core $corner]
+  }
+  foreach choice $choices {
+    lassign $choice level relays
+    set branches {}
+    set index 0
+    foreach group $groups {
+      set pins [lindex $group 1]
+      lassign [pin_centroid $pins] x y
+      lappend branches [build_branch $index $pins [nearest_tap $level $x $y] $relays]
+      incr index
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach group $groups branch $branches {
+      set pins [lindex $group 1]
+      lassign [size_branch [lindex $branch 0] $pins] masters score
+      set leads {}
+      foreach pin $pins {
+        foreach corner {ss ff} {
+          lappend leads [format %.1f [expr {($flop_mean($corner) - [arrival $pin $corner]) / $clock_late_derate}]]
+        }
+      }
+      puts [format "SRAM pair %d, level %d, %d relays: ahead by %s ps (SS FF by pin), score %.2f, %s" \
+        $index $level $relays $leads $score $masters]
+      if {![dict exists $best $index] || $score < [lindex [dict get $best $index] 0]} {
+        dict set best $index [list $score $level $relays $masters]
+      }
+      remove_branch $branch $pins
+      incr index
+    }
+  }
+}
+
+set sram_buffers {}
+set index 0
+foreach group $groups {
+  set pins [lindex $group 1]
+  lassign [lindex $choices 0] level relays
+  if {[dict exists $best $index]} {
+    lassign [dict get $best $index] - level relays
+  }
+  lassign [pin_centroid $pins] x y
+  set tap [nearest_tap $level $x $y]
+  lassign [build_branch $index $pins $tap $relays] cells
+  if {[dict exists $best $index]} {
+    foreach cell $cells master [lindex [dict get $best $index] 3] {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  lappend sram_buffers {*}$cells
+  puts [format "SRAM pair %d: %d pins from %s at level %d, %.0f um away, %d relays" $index [llength $pins] \
+    [[lindex $tap 0] getName] $level [expr {[lindex $tap 3] / 1000.0}] $relays]
   incr index
 }
 global_connect

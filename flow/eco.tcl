@@ -82,22 +82,31 @@ proc lead_score {pins} {
   return $worst
 }
 
-# Sizes of the pin buffer, then the feed buffer, then the pin buffer again,
-# each chosen with the other held
+# Sizes of the pin buffer, then the feed buffer and any relays, then the pin
+# buffer again, each chosen with the others held. Each further round, up to
+# the settings' number, sizes every buffer once more while the choice still
+# changes: a buffer's input load moves the stage before it, so a chain of
+# relays may need more than one round.
 proc best_masters {insts pins} {
-  global sram_size_menu
+  global sram_size_menu sram_size_rounds
   foreach inst $insts { $inst setDoNotTouch 0 }
-  foreach inst [list {*}$insts [lindex $insts 0]] {
-    set best_score 1e9
-    foreach name $sram_size_menu {
-      $inst swapMaster [[ord::get_db] findMaster $name]
-      set score [lead_score $pins]
-      if {$score < $best_score} {
-        set best_score $score
-        set best $name
+  set order [list {*}$insts [lindex $insts 0]]
+  for {set round 1} {$round <= $sram_size_rounds} {incr round} {
+    set masters [lmap inst $insts { [$inst getMaster] getName }]
+    foreach inst $order {
+      set best_score 1e9
+      foreach name $sram_size_menu {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        set score [lead_score $pins]
+        if {$score < $best_score} {
+          set best_score $score
+          set best $name
+        }
       }
+      $inst swapMaster [[ord::get_db] findMaster $best]
     }
-    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$round > 1 && $masters eq [lmap inst $insts { [$inst getMaster] getName }]} break
+    set order $insts
   }
   foreach inst $insts { $inst setDoNotTouch 1 }
   list [lmap inst $insts { [$inst getMaster] getName }] $best_score
@@ -107,10 +116,13 @@ measure_flop_mean
 puts "SRAM clock advance before: [format %.2f [lead_score $sram_clock_pins]] half-widths from the middle"
 foreach inst [$block getInsts] {
   if {![regexp {^sram_clkbuf_pair_([0-9]+)$} [$inst getName] -> index]} continue
-  set feed [$block findInst sram_clkbuf_feed_$index]
+  set buffers [list $inst [$block findInst sram_clkbuf_feed_$index]]
+  for {set step 1} {[set relay [$block findInst sram_clkbuf_relay_${index}_$step]] ne "NULL"} {incr step} {
+    lappend buffers $relay
+  }
   set net [[$inst findITerm Y] getNet]
   set pins [lmap pin $sram_clock_pins { expr {[[sta::sta_to_db_pin $pin] getNet] eq $net ? $pin : [continue]} }]
-  puts "SRAM clock [$inst getName] and [$feed getName]: [best_masters [list $inst $feed] $pins]"
+  puts "SRAM clock [join [lmap buffer $buffers { $buffer getName }] {, }]: [best_masters $buffers $pins]"
 }
 measure_flop_mean
 foreach pin $sram_clock_pins {

@@ -26,3 +26,18 @@ set pin_plan $flow_dir/pin_plan.txt
 # tree stage's repair, for paths that no mode times, so the flow holds scan
 # mode at 0 in the functional mode
 set scan_mode_free 0
+
+# ----------------------------------------------------------------------------
+# SRAM clock branches
+# ----------------------------------------------------------------------------
+# The report buffers' pairs lie 94 to 184 um from the nearest level-2 tree
+# buffer, and the wire delay of one long feed, alike at both corners, left
+# their advance short at FF (run 13). Each pair may instead take its feed from
+# the level-1 buffer, which is some 40 ps earlier at SS, and spend that on up
+# to three relays, which cut the long wire into short stretches whose delay
+# is mostly cell delay and scales with the corner as the tree does.
+set sram_tap_levels  {1 2}
+set sram_relay_most  3
+# The size search of each branch runs up to three rounds, since a relay's input
+# load moves the stage before it
+set sram_size_rounds 3

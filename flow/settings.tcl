@@ -136,12 +136,15 @@ set clock_late_derate   1.05
 # SRAM clock pins are hung on the tree in pairs, each pair's pins within
 # this reach (um) of each other, by a pin buffer at the pins and a feed
 # buffer beside the level-2 tree buffer nearest to them, driven from the same
-# net (cts.tcl). Their sizes are chosen after routing from the menu below
-# (eco.tcl).
+# net (cts.tcl). A grade may let each pair choose among several tap levels
+# and up to a number of relay buffers on the way. The sizes are chosen after
+# routing from the menu below, in one round or more (eco.tcl).
 set sram_pair_reach     30
 set sram_pair_buffer    BUFx4_ASAP7_75t_SL
 set sram_feed_buffer    BUFx4_ASAP7_75t_SL
-set sram_tap_level      2
+set sram_tap_levels     {2}
+set sram_relay_most     0
+set sram_size_rounds    1
 set sram_size_menu      {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL
                          BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                          BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
