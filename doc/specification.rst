@@ -717,6 +717,19 @@ over 300 ps in hand. Neither bound follows the period, so the window stays
 20 to 50 ps. The grade must hold every SRAM clock pin at least 2 ps inside
 it at both corners, where 1.0 left 0.3 ps at FF.
 
+The grade departs from section 9 in how the SRAM clock pins are hung on the
+tree. Fed from the level-2 buffers as in 1.0, the report buffers' pairs lay
+94 to 184 um from their tap, and the wire delay of that one long feed, about
+the same at SS and FF, left them 11.4 ps ahead at FF (run 13). In the grade
+each pair's branch may start one level up, on the input net of the level-1
+buffer, and carry up to three relay buffers at even steps along the way
+from the tap to the pins, so that its delay is mostly cell delay and scales
+with the corner as the register tree does. The flow chooses the level and
+the number of relays of each pair by trial on the placement's wire
+estimate, and sizes every buffer of each branch after routing on the
+extracted wires, in up to three rounds. All eight pairs took the level-1
+tap, with one or two relays (run 15).
+
 15.6 Floorplan and utilization
 ------------------------------
 

@@ -177,7 +177,7 @@ input arrivals of 125 to 180 ps at SS (86 to 123 ps at FF), while a feed
 and a pin buffer would need a tap of about 100 ps at SS to land mid-window.
 The present tree has no tap there that is both close enough and early
 enough, so the report buffers need a branch of the tree planned for them,
-which is the next step. The miss stands in ``tb/pending``
+which is the next step (run 15). The miss stands in ``tb/pending``
 under ``grade-clock-check``. Sign-off's timing, which times every SRAM pin
 against its views, passed setup and hold at both corners on the same
 database, so the miss is of the specification's window, not of a timing
