@@ -369,15 +369,15 @@ each.
    Port budgets                    310, 275 and 2,500 ps, as 1.1         310, 275 and 2,500 ps
    Registers and behaviour         As 1.1                                Section 1
    Scan chains                     16 chains of 937 and 938              903 and 904
-   Insertion delay, ``clk_core``   204.0 ps SS, 132.6 ps FF (mean)       206.8 ps SS, 133.6 ps FF
-   Insertion delay, ``clk_apb``    213.3 ps SS, 124.6 ps FF (mean)       274.8 ps SS, 142.7 ps FF
-   Power on the workload, TT       173.9 mW, estimate                    155.4 mW, estimate
-   Leakage at TT                   2.30 mW, estimate                     2.22 mW, estimate
-   Static IR drop                  2.56%, estimate                       2.28%, estimate
+   Insertion delay, ``clk_core``   208.6 ps SS, 137.1 ps FF (mean)       206.8 ps SS, 133.6 ps FF
+   Insertion delay, ``clk_apb``    237.2 ps SS, 136.5 ps FF (mean)       274.8 ps SS, 142.7 ps FF
+   Power on the workload, TT       173.2 mW, estimate                    155.4 mW, estimate
+   Leakage at TT                   2.26 mW, estimate                     2.22 mW, estimate
+   Static IR drop                  2.65%, estimate                       2.28%, estimate
    ==============================  ====================================  ==============================
 
-The grade's figures come from run 13 (flow of commit 4baf866): its whole
-sign-off run for the timing, power, leakage and drop, and the project's
+The grade's figures come from run 17 (``make signoff`` of commit 62282e8):
+its whole sign-off run for the timing, power, leakage and drop, and the project's
 clock check on the final database for the insertion delays, taken as in
 section 4. The drop-in check (``make check-dropin``) compared the grade's
 abstract view and final DEF with 1.0's and found the outline, all 351 pins
@@ -387,16 +387,17 @@ order and outline of 1.0's final DEF kept.
 
 The grade's timing models hold the 625 ps core clock, and its constraint
 views its own budget references, which are other registers than those of
-section 5: ``u_unpack.context_read$_SDFFE_PP0P_`` for ``clk_core`` and for
-the shift clock, and ``u_bridge.apb_prdata[6]$_DFFE_PP_`` for ``clk_apb``
-(views of run 14). The chip must time the grade from the grade's views, not from
-1.1's. The grade draws about 12% more than 1.1 on the same workload, and
+section 5: ``u_rot.out_data[36]$_DFF_P_`` for ``clk_core``,
+``u_regs.commit_seg_hi[3][5]$_SDFFE_PP0P_`` for the shift clock and
+``u_bridge.hold_wdata[8]$_DFFE_PP_`` for ``clk_apb`` (views of run 17).
+The chip must time the grade from the grade's views, not from 1.1's. The
+grade draws about 11% more than 1.1 on the same workload, and
 its static drop is still within the block's 3%, so the chip's bumps must
 land on the straps at the pitch of section 10 for it too.
 
-The grade misses one target of its own specification: the SRAM clock pins
-of the report buffers are clocked as little as 11.4 ps ahead of the
-flip-flops' mean at FF, against a window of 20 to 50 ps with 2 ps of margin.
-Sign-off timed every SRAM pin against its views at SS and FF and met setup
-and hold there. The grade is therefore not signed off, and the miss is
-listed in ``tb/pending``.
+The grade's SRAM clock pins are clocked 30.4 to 38.4 ps ahead of the
+flip-flops' mean at SS and 24.4 to 33.4 ps at FF (run 17), inside the
+window of 20 to 50 ps with its 2 ps of margin, from a branch of the tree for
+each SRAM pair that starts at the level-1 buffer (run 15). Nothing of it
+reaches the chip's side: the SRAM clock pins are inside the block, and
+sign-off timed every SRAM pin against the macros' views at SS and FF.

@@ -48,3 +48,6 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 15,trial,2,eco,12.4,0.0,11.6,0,0,31300,207079,"grade G1 on try D's placement: SRAM branches from the level-1 tap with relays, sized in one round; SRAM advance 31.2 to 47.9 ps SS, 24.3 to 34.1 ps FF"
 15,62282e8,2,eco,12.4,0.0,11.6,0,0,31300,207081,"grade G2: G1's tree and routing, branches sized in up to three rounds; SRAM advance 30.4 to 38.4 ps SS, 24.4 to 33.4 ps FF; clock check passed"
 16,62282e8,2,recover,12.4,0.0,11.6,0,0,31300,207081,"grade Vt recovery: RVT 49.4% to 60.6%, SLVT 24.5% to 17.7%, standard cell leakage at TT 221.9 to 166.3 uW"
+17,62282e8,2,signoff,16.2,0.0,11.9,0,0,13245,86448,"make signoff from a clean clone: 1.0 SIGNOFF PASS (29 passed), digests equal to the recorded ones"
+17,62282e8,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"make signoff from a clean clone: 1.1 SIGNOFF PASS (30 passed), digests equal to the recorded ones"
+17,62282e8,2,signoff,16.4,0.0,11.4,0,0,14180,91673,"make signoff from a clean clone: 1.6 GHz grade SIGNOFF PASS (30 passed), own checks all passed; --release passed on the same database"
