@@ -135,9 +135,11 @@ build/signoff/grade_release`` on the grade's database of section 1, with
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS bfr_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-A whole run with ``--record`` followed on the same database and wrote the
-grade's figures of this section's database into ``runs/signoff.csv`` in
-place of run 13's.
+A whole run with ``--record`` followed on the same database (30 minutes)
+and wrote the grade's figures into ``runs/signoff.csv`` in place of run
+13's; it ended ``SIGNOFF PASS bfr_1600: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record``, the record check standing aside in a run
+that writes the record.
 
 6 What was not done
 ===================

@@ -17,20 +17,20 @@ bfr,timed_endpoints,61469
 bfr,wire_length_um,583532
 bfr_1600,bench_lanes,2
 bfr_1600,bench_report_cycles,1024
-bfr_1600,cell_area_um2,14462.4
+bfr_1600,cell_area_um2,14179.9
 bfr_1600,core_area_um2,49296.7
 bfr_1600,die_area_um2,50322
 bfr_1600,excepted_endpoints,3820
 bfr_1600,exceptions,10
-bfr_1600,hold_slack_ns,0.011738
+bfr_1600,hold_slack_ns,0.011363
 bfr_1600,lane_cycles_per_tone,32
 bfr_1600,max_delays_ns,0.625
 bfr_1600,period_ns,0.625
-bfr_1600,power_mw,173.907
-bfr_1600,setup_slack_ns,0.0179
+bfr_1600,power_mw,173.152
+bfr_1600,setup_slack_ns,0.01641
 bfr_1600,synth_cells,80398
 bfr_1600,timed_endpoints,63637
-bfr_1600,wire_length_um,610751
+bfr_1600,wire_length_um,608956
 bfr_eco,bench_lanes,2
 bfr_eco,bench_report_cycles,1024
 bfr_eco,cell_area_um2,13265.8
