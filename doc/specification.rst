@@ -758,10 +758,15 @@ These figures rest on the SRAMs' typical-only views and are estimates.
 
 The grade's database of run 13 (flow of commit 4baf866) passed the whole
 sign-off at 625 ps with +17.9 ps of setup slack at SS and +11.7 ps of hold
-slack at FF, at 64.3% placed utilization, with RVT at 65.0% and SLVT at
-20.5% after Vt recovery, 173.9 mW on the workload and 2.30 mW of leakage at
-TT, and a static drop of 2.56%. The power, leakage and drop rest on the
-SRAMs' typical-only views and are estimates. The skew was 17.4 ps at both
-corners. The SRAM window of section 15.5 was missed on the report buffers
-at FF, where the advance was 11.4 to 27.6 ps against 32.7 to 49.7 ps at SS
-(runs record 13, section 5).
+slack at FF, but missed the SRAM window of section 15.5 on the report
+buffers at FF, where the advance was 11.4 to 27.6 ps (run 13, section 5).
+With the SRAM clock branches of section 15.5 (commit 62282e8, run 15), one
+``make signoff`` from a clean clone (run 17) gave the grade +16.4 ps of
+setup slack at SS and +11.4 ps of hold slack at FF, 64.3% placed
+utilization (65.6% on the final DEF), RVT at 60.6% and SLVT at 17.7% after
+Vt recovery (run 16), 173.2 mW on the workload, 2.26 mW of leakage at TT and
+a static drop of 2.65%. The power, leakage and drop rest on the SRAMs'
+typical-only views and are estimates. The skew was 14.6 ps at SS and 9.5 ps
+at FF, and the SRAM clock pins were 30.4 to 38.4 ps ahead at SS and 24.4 to
+33.4 ps at FF, inside the window with its margin. The release run passed on
+the same database (run 17, section 5).

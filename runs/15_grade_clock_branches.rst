@@ -19,6 +19,11 @@ settings, then the project's clock check. Two layouts were made:
   which sizes each branch in up to three rounds. This is the flow that the
   grade now builds.
 
+Two more runs of the tree stage were started and stopped, and are listed in
+section 3: the first version of the trial, which timed each choice with the
+branch buffers at their starting size, and a trial that sized each choice in
+up to three rounds.
+
 Both databases were judged by the project's clock check with the grade's
 limits (skew 30 ps, each SRAM clock pin 22 to 48 ps ahead of the flip-flops'
 mean, at SS and FF). The whole sign-off of the grade built by commit 62282e8
@@ -90,6 +95,18 @@ same estimate, and the extracted layout then gave 37.3 / 24.4 ps (section
 the long branches some 20 ps later than the router's M6 and M7 wires do. The
 trial therefore serves to compare the choices, not to place the advance; the
 sizes after routing place it.
+
+Two earlier forms of the trial were stopped at the tree stage. The first
+timed each choice with every branch buffer at its starting size (BUFx4):
+its 64 trials put the pins between 112.8 ps behind and 15.6 ps ahead of the
+flip-flops' mean at SS, 19 to 148 ps short of the window's middle (on
+``u_rbuf.g_bank[0]``, level 2 and no relays, -70.3 ps at SS and -46.3 ps at
+FF, where the sized trial read 5.5 and -11.9 ps), so the ranking favoured
+the fewest cells rather than the best branch. It was stopped during the tree
+stage, and the trial gained the sizing search above. The second sized each
+choice in up to three rounds, as the ECO stage now does; after 7 minutes it
+had judged 18 of the 64 trials, and it was stopped for its run time, since
+the ECO stage's rounds on the extracted wires place the advance in any case.
 
 The branches added 11 relay buffers. The tree stage's timing was +2.2 ps
 setup and +10.1 ps hold (try D: +2.7 and +10.0).

@@ -51,3 +51,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17,62282e8,2,signoff,16.2,0.0,11.9,0,0,13245,86448,"make signoff from a clean clone: 1.0 SIGNOFF PASS (29 passed), digests equal to the recorded ones"
 17,62282e8,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"make signoff from a clean clone: 1.1 SIGNOFF PASS (30 passed), digests equal to the recorded ones"
 17,62282e8,2,signoff,16.4,0.0,11.4,0,0,14180,91673,"make signoff from a clean clone: 1.6 GHz grade SIGNOFF PASS (30 passed), own checks all passed; --release passed on the same database"
+15,trial,2,cts,,,,,,,,"grade branch trial with buffers at their starting size: choices 19 to 148 ps short of the window middle at SS, ranking favoured the fewest cells; stopped during the tree stage, trial gained a sizing search"
+15,trial,2,cts,,,,,,,,"grade branch trial sized in up to three rounds: 18 of 64 trials in 7 minutes; stopped for run time, one round kept at the tree stage"
