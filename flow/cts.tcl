@@ -19,6 +19,33 @@ proc arrival {pin corner} {
 # hung on it afterwards at a level that clocks them early. Latency asked of
 # the builder is built as delay on every register branch instead.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
+
+# Where each SRAM has a clock gate of its own, the gates' clock inputs leave
+# the net instead, and each gate is moved to its macro's clock pin, a quarter
+# of the channel out, so that its output net stays a few um long. Its macro
+# pin is what the branch is judged at.
+set sram_macro_pins $sram_clock_pins
+set sram_gates {}
+if {$sram_clock_gates} {
+  set sram_clock_pins {}
+  foreach pin $sram_macro_pins {
+    set gate [sram_gate $pin]
+    if {$gate eq "NULL"} {
+      puts "FAIL SRAM clock gates: [get_full_name $pin] is not driven by a clock gate of its own"
+      exit 1
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - pin_x pin_y
+    set macro [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set outward [expr {2 * $pin_x < [$macro xMin] + [$macro xMax] ? -1 : 1}]
+    set width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {int($pin_x + $outward * 1000 * $sram_gate_offset - $width / 2)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    set gate_pin [get_pins [$gate getName]/CLK]
+    lappend sram_gates $gate
+    lappend sram_clock_pins $gate_pin
+    set gated_pin([get_full_name $gate_pin]) $pin
+  }
+}
 set sram_clock_net [[sta::sta_to_db_pin [lindex $sram_clock_pins 0]] getNet]
 foreach pin $sram_clock_pins {
   [sta::sta_to_db_pin $pin] disconnect
@@ -213,17 +240,38 @@ proc remove_branch {branch pins} {
   }
 }
 
-# Worst distance of the pins' advance from the window's middle at SS and FF,
-# in half-widths, against the flip-flops' mean taken before the trials
+# Macro pins behind a branch's pins, and the gates between them
+proc judged_pins {pins} {
+  global gated_pin
+  lmap pin $pins {
+    set name [get_full_name $pin]
+    expr {[info exists gated_pin($name)] ? $gated_pin($name) : $pin}
+  }
+}
+
+proc branch_gates {pins} {
+  global gated_pin
+  lmap pin $pins {
+    expr {[info exists gated_pin([get_full_name $pin])] ? [[sta::sta_to_db_pin $pin] getInst] : [continue]}
+  }
+}
+
+# Worst distance of the macro pins' advance from the window's middle at SS and
+# FF, in half-widths, against the flip-flops' mean taken before the trials. A
+# pin whose slew at SS passes the settings' bound, where one is set, costs ten
+# half-widths.
 proc branch_score {pins} {
-  global flop_mean sram_lead_min sram_lead_max clock_late_derate
+  global flop_mean sram_lead_min sram_lead_max clock_late_derate sram_pin_slew_most
   set middle [expr {($sram_lead_min + $sram_lead_max) / 2.0}]
   set half   [expr {($sram_lead_max - $sram_lead_min) / 2.0}]
   set score 0
-  foreach pin $pins {
+  foreach pin [judged_pins $pins] {
     foreach corner {ss ff} {
       set lead [expr {($flop_mean($corner) - [arrival $pin $corner]) / $clock_late_derate}]
       set score [expr {max($score, abs($lead - $middle) / $half)}]
+    }
+    if {$sram_pin_slew_most ne "" && [get_property $pin slew_max] > $sram_pin_slew_most} {
+      set score [expr {$score + 10}]
     }
   }
   return $score
@@ -231,12 +279,15 @@ proc branch_score {pins} {
 
 # Sizes of the pin buffer, then the feed buffer and the relays, then the pin
 # buffer again, each chosen from the menu with the others held, as the ECO
-# stage's first round sizes them on the extracted wires
+# stage's first round sizes them on the extracted wires. Clock gates in the
+# branch are sized first and last, from the gate menu.
 proc size_branch {cells pins} {
-  global sram_size_menu
-  foreach cell [list {*}$cells [lindex $cells 0]] {
+  global sram_size_menu sram_gate_menu
+  set gates [branch_gates $pins]
+  foreach cell [list {*}$gates {*}$cells [lindex $cells 0] {*}$gates] {
     set best_score 1e9
-    foreach name $sram_size_menu {
+    set menu [expr {$cell in $gates ? $sram_gate_menu : $sram_size_menu}]
+    foreach name $menu {
       $cell swapMaster [[ord::get_db] findMaster $name]
       set score [branch_score $pins]
       if {$score < $best_score} {
@@ -246,7 +297,7 @@ proc size_branch {cells pins} {
     }
     $cell swapMaster [[ord::get_db] findMaster $best]
   }
-  list [lmap cell $cells { [$cell getMaster] getName }] $best_score
+  list [lmap cell [concat $cells $gates] { [$cell getMaster] getName }] $best_score
 }
 
 # Each pair takes the tap level and number of relays whose branch, built
@@ -282,7 +333,7 @@ if {[llength $choices] > 1} {
       set pins [lindex $group 1]
       lassign [size_branch [lindex $branch 0] $pins] masters score
       set leads {}
-      foreach pin $pins {
+      foreach pin [judged_pins $pins] {
         foreach corner {ss ff} {
           lappend leads [format %.1f [expr {($flop_mean($corner) - [arrival $pin $corner]) / $clock_late_derate}]]
         }
@@ -310,7 +361,7 @@ foreach group $groups {
   set tap [nearest_tap $level $x $y]
   lassign [build_branch $index $pins $tap $relays] cells
   if {[dict exists $best $index]} {
-    foreach cell $cells master [lindex [dict get $best $index] 3] {
+    foreach cell [concat $cells [branch_gates $pins]] master [lindex [dict get $best $index] 3] {
       $cell swapMaster [[ord::get_db] findMaster $master]
     }
   }
@@ -321,14 +372,14 @@ foreach group $groups {
 }
 global_connect
 detailed_placement
-foreach buffer $sram_buffers {
+foreach buffer [concat $sram_buffers $sram_gates] {
   set_dont_touch [get_cells [$buffer getName]]
 }
 
 estimate_parasitics -placement
 set ss_mean [mean_clock_arrival clk_core ss]
 set ff_mean [mean_clock_arrival clk_core ff]
-foreach pin $sram_clock_pins {
+foreach pin $sram_macro_pins {
   puts [format "%-44s ahead by %5.1f ps at SS, %5.1f ps at FF, placement estimate" [get_full_name $pin] \
     [expr {$ss_mean - [arrival $pin ss]}] [expr {$ff_mean - [arrival $pin ff]}]]
 }
@@ -411,7 +462,7 @@ close $sink_report
 set lead_report [open $build_dir/sram_clock.txt w]
 foreach corner {ss ff} {
   set mean [mean_clock_arrival clk_core $corner]
-  foreach pin $sram_clock_pins {
+  foreach pin $sram_macro_pins {
     set lead [expr {$mean - [arrival $pin $corner]}]
     set inside [expr {$lead >= $sram_lead_min && $lead <= $sram_lead_max}]
     puts $lead_report [format "%-2s %-44s lead %6.1f ps %s" $corner [get_full_name $pin] $lead \

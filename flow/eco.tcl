@@ -29,7 +29,8 @@ global_route -start_incremental
 # Each SRAM pair's pin and feed buffers are sized on the extracted wires,
 # which a resize keeps, for its own two SRAMs. The aim is the window's middle
 # at SS and FF alike: the pair of sizes with the least worst distance from it
-# wins.
+# wins. Where each SRAM has a clock gate of its own on the pair's net, the
+# gates are sized first and last, from the gate menu.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
 
 proc pin_arrival {pin corner} {
@@ -68,15 +69,19 @@ proc sram_advance {pin corner} {
   expr {($flop_mean($corner) - [pin_arrival $pin $corner]) / $clock_late_derate}
 }
 
-# Worst distance of the pins' advance from the window's middle, in half-widths
+# Worst distance of the pins' advance from the window's middle, in
+# half-widths, and ten more for a pin over the slew bound where one is set
 proc lead_score {pins} {
-  global sram_lead_min sram_lead_max
+  global sram_lead_min sram_lead_max sram_pin_slew_most
   set middle [expr {($sram_lead_min + $sram_lead_max) / 2.0}]
   set half   [expr {($sram_lead_max - $sram_lead_min) / 2.0}]
   set worst 0
   foreach pin $pins {
     foreach corner {ss ff} {
       set worst [expr {max($worst, abs([sram_advance $pin $corner] - $middle) / $half)}]
+    }
+    if {$sram_pin_slew_most ne "" && [get_property $pin slew_max] > $sram_pin_slew_most} {
+      set worst [expr {$worst + 10}]
     }
   }
   return $worst
@@ -88,14 +93,17 @@ proc lead_score {pins} {
 # changes: a buffer's input load moves the stage before it, so a chain of
 # relays may need more than one round.
 proc best_masters {insts pins} {
-  global sram_size_menu sram_size_rounds
+  global sram_size_menu sram_gate_menu sram_size_rounds
   foreach inst $insts { $inst setDoNotTouch 0 }
-  set order [list {*}$insts [lindex $insts 0]]
+  set gates [lmap inst $insts { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+  set buffers [lmap inst $insts { expr {$inst in $gates ? [continue] : $inst} }]
+  set order [list {*}$insts [lindex $buffers 0] {*}$gates]
   for {set round 1} {$round <= $sram_size_rounds} {incr round} {
     set masters [lmap inst $insts { [$inst getMaster] getName }]
     foreach inst $order {
       set best_score 1e9
-      foreach name $sram_size_menu {
+      set menu [expr {[string match ICG* [[$inst getMaster] getName]] ? $sram_gate_menu : $sram_size_menu}]
+      foreach name $menu {
         $inst swapMaster [[ord::get_db] findMaster $name]
         set score [lead_score $pins]
         if {$score < $best_score} {
@@ -121,7 +129,18 @@ foreach inst [$block getInsts] {
     lappend buffers $relay
   }
   set net [[$inst findITerm Y] getNet]
-  set pins [lmap pin $sram_clock_pins { expr {[[sta::sta_to_db_pin $pin] getNet] eq $net ? $pin : [continue]} }]
+  set pins {}
+  set gates {}
+  foreach pin $sram_clock_pins {
+    set gate [sram_gate $pin]
+    if {$gate ne "NULL" && [[$gate findITerm CLK] getNet] eq $net} {
+      lappend gates $gate
+      lappend pins $pin
+    } elseif {[[sta::sta_to_db_pin $pin] getNet] eq $net} {
+      lappend pins $pin
+    }
+  }
+  set buffers [concat $gates $buffers]
   puts "SRAM clock [join [lmap buffer $buffers { $buffer getName }] {, }]: [best_masters $buffers $pins]"
 }
 measure_flop_mean

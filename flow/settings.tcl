@@ -145,6 +145,16 @@ set sram_feed_buffer    BUFx4_ASAP7_75t_SL
 set sram_tap_levels     {2}
 set sram_relay_most     0
 set sram_size_rounds    1
+# A release may clock each SRAM through a clock gate of its own. The branch
+# then ends on the gates' clock inputs, and each gate, placed at its macro's
+# clock pin, is sized with the branch from the gate menu, with the macro
+# pin's slew at SS held to a bound (ps) where one is set.
+set sram_clock_gates    0
+set sram_gate_menu      {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+                         ICGx5_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL
+                         ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set sram_gate_offset    3.0
+set sram_pin_slew_most  {}
 set sram_size_menu      {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL
                          BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                          BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -241,6 +251,18 @@ proc add_shift_mode {} {
   define_scene shift_ff -mode shift -liberty [concat $libraries $sram_cells]
   read_sdc -mode shift $shift_sdc
   set_mode func
+}
+
+# Clock gate that drives an SRAM clock pin on its own, or NULL
+proc sram_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} { return NULL }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 # Location inside the core next to a port

@@ -113,6 +113,75 @@ foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# A register clock gate must open in shift, so its test enable must come
+# from scan_en, through buffers at most. A gate of an SRAM clock pin must
+# drive that pin alone, and its test enable must be tied low, so that it
+# stays closed while scan mode closes its enable. With SRAM_GATES=1 every
+# SRAM clock pin must be driven through a gate of its own.
+set sram_gates_required [expr {[info exists env(SRAM_GATES)] && $env(SRAM_GATES)}]
+set gate_failures {}
+
+proc net_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+      return [expr {[$net getSigType] eq "GROUND" ? "tied low" : "undriven"}]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIELO* $master]} { return "tied low" }
+    if {[string match TIEHI* $master]} { return "tied high" }
+    if {![string match BUF* $master]} { return "cell $master" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "undriven"
+}
+
+set block [ord::get_db_block]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gate_count
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} { lappend sinks [[[$iterm getInst] getMaster] getName] }
+    }
+  }
+  set enable_source [net_source [[$inst findITerm SE] getNet]]
+  if {[llength $sinks] == 1 && [string match fakeram* [lindex $sinks 0]]} {
+    if {$enable_source ne "tied low"} {
+      lappend gate_failures "SRAM clock gate [$inst getName]: test enable from $enable_source, not tied low"
+    }
+  } elseif {[lsearch -glob $sinks fakeram*] >= 0} {
+    lappend gate_failures "clock gate [$inst getName]: drives an SRAM clock pin beside [expr {[llength $sinks] - 1}] other loads"
+  } elseif {$enable_source ne "port scan_en"} {
+    lappend gate_failures "register clock gate [$inst getName]: test enable from $enable_source, not scan_en"
+  }
+}
+if {$sram_gates_required} {
+  foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
+    set pin [sta::sta_to_db_pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]]
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]] || \
+        [llength [[$pin getNet] getITerms]] != 2} {
+      lappend gate_failures "SRAM [get_full_name $cell]: clock pin not driven by a clock gate of its own"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
 set failures 0
@@ -158,6 +227,13 @@ puts ""
 if {$unclocked} {
   puts "FAIL clk_core: $unclocked flip-flops without a clock arrival"
   incr failures
+}
+foreach failure $gate_failures {
+  puts "FAIL $failure"
+  incr failures
+}
+if {![llength $gate_failures]} {
+  puts "PASS clock gates: $gate_count, test enables on scan_en or, at the SRAMs, tied low"
 }
 if {$skew <= $skew_most} {
   puts [format "PASS skew %.1f ps among %d clk_core flip-flops (at most %.0f)" $skew $count $skew_most]
