@@ -453,6 +453,107 @@ grade-signoff: grade-checks
 
 endif
 
+# ----------------------------------------------------------------------------
+# Release 1.3: the low-power build
+# ----------------------------------------------------------------------------
+# The 1.1 function at 690 ps with each SRAM clocked through a gate of its own
+# and gated register groups, laid out anew on the outline, pins and upper grid
+# of 1.0. Its RTL changes are patches in lowpower/, applied after those of
+# eco/ to a copy under the build folder. A make of its folder runs the 1.0
+# rules there, with its own settings.
+LP_BUILD   ?= $(CURDIR)/build/lp
+LP_SRC     := $(LP_BUILD)/src
+LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
+
+ifeq ($(FLOW_GRADE),)
+
+L       := $(LP_BUILD)
+LP_RTL  := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_FILES))
+LP_MAKE  = $(MAKE) --no-print-directory FLOW_BUILD=$(L) FLOW_GRADE=lp \
+           RTL_FILES="$(LP_RTL)" RTL_DEPS="$(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_DEPS))" \
+           CHECK_DIR=build/checks/lp BUMPS_FILE=$(L)/bfr.bumps.toml
+LP_DEF   = $(patsubst $(CURDIR)/%,%,$(L))
+
+# Clock skew and SRAM clock window of 1.0, each SRAM clock pin at least 2 ps
+# inside the window and driven through its own gate
+LP_CLOCK_LIMITS = SKEW_MOST=35 LEAD_LEAST=22 LEAD_MOST=48 SRAM_GATES=1
+
+.PHONY: lp-src lp-synth lp-place lp-cts lp-route lp-final lp-views lp-checks lp-equivalence lp-route-gate \
+        lp-early lp-function lp-signoff lp-image lp-check-floorplan lp-dropin lp-clock-check-fails
+
+$(L)/src.sig: FORCE
+	$(call stamp,$(ECO_PATCHES) $(LP_PATCHES) $(RTL_DEPS) $(wildcard tb/*.sv) $(wildcard model/*.py) \
+	  $(wildcard tests/cases/*))
+
+$(LP_SRC)/applied.txt: $(L)/src.sig
+	$(call patched_copy,$(LP_SRC),$(ECO_PATCHES) $(LP_PATCHES))
+
+lp-src: $(LP_SRC)/applied.txt
+
+lp-synth: lp-src
+	$(LP_MAKE) synth
+
+lp-place: lp-src
+	$(LP_MAKE) place
+
+lp-cts: lp-src
+	$(LP_MAKE) cts
+
+lp-route: lp-src
+	$(LP_MAKE) route
+
+lp-final: lp-src
+	$(LP_MAKE) final
+
+lp-views: lp-src
+	$(LP_MAKE) views
+
+lp-equivalence: lp-src
+	$(LP_MAKE) equivalence
+
+lp-route-gate: lp-final
+	GATE_NAME=bfr_lp GATE_DRC=eco_drc.rpt $(LP_MAKE) GATE_STAGE=final/bfr route-gate
+
+lp-check-floorplan: lp-src
+	$(LP_MAKE) check-floorplan
+
+lp-early: lp-place
+	signoff run signoff/bfr_lp.toml -D lp=$(LP_DEF) --early $(L)/detail_place.def --out build/signoff/lp_early
+
+lp-function: lp-src eco-src
+	signoff run signoff/bfr_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/lp_function
+
+lp-image: lp-final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(L)/final/bfr.def LAYOUT_PNG=$(CURDIR)/doc/layout_lp.png \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(L)/image.log 2>&1
+
+lp-dropin: lp-views
+	$(MAKE) --no-print-directory GRADE_DIR=$(LP_DEF) CHECK_DIR=build/checks/lp check-dropin check-dropin-fails
+
+# The first SRAM's clock pin moves from its gate's output onto the gate's
+# clock input, as a tree stage that hangs the macro pins would leave it
+lp-clock-check-fails: lp-final
+	mkdir -p build/checks/lp/clock_gate_broken
+	perl -0pe 'if (s/\(\s*(\S+)\s+clk\s*\)//) { my $$pin = $$1; s/(\(\s*\S+u_sram\.u_clock_gate\.u_icg\s+CLK\s*\))/$$1 ( $$pin clk )/ }' \
+	  $(L)/final/bfr.def > build/checks/lp/clock_gate_broken/bfr.def
+	$(call expect_failure,LAYOUT=build/checks/lp/clock_gate_broken/bfr.def SPEF=$(L)/final/bfr.spef \
+	  SDC=constraints/bfr_func.sdc CORNER=ss SRAM_GATES=1 PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SHELL) \
+	  scripts/clock_check.tcl,build/checks/lp/clock_gate_broken/check.log,^FAIL SRAM .*not driven by a clock gate)
+
+# The grid's bump feed points must be those of 1.0, since the release keeps
+# its M8 and M9 straps; the files differ only in the generator's line
+lp-checks: lp-views
+	$(LP_MAKE) scan-flush vt-mix bumps xreset
+	$(LP_MAKE) $(LP_CLOCK_LIMITS) clock-check
+	tail -n +2 $(L)/bfr.bumps.toml > $(L)/bumps_body.toml
+	tail -n +2 signoff/bfr.bumps.toml | cmp - $(L)/bumps_body.toml
+	$(PYTHON) scripts/check_floorplan.py --grade flow/grade_lp.tcl $(L)/final/bfr.def
+
+lp-signoff: lp-checks
+	signoff run signoff/bfr_lp.toml -D lp=$(LP_DEF)
+
+endif
+
 # No protocol model: the block's crossings are synchronizers and a handshake
 model:
 	@echo "no protocol model in this design"
