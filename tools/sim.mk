@@ -24,6 +24,9 @@ define xreset_files
 	  cat $(1)/models.f; } > $(1)/files.f
 endef
 
+# Verilator front end of the simulator, for the activity profile's dump
+PROFILE_VERILATE = poppy verilate
+
 .PHONY: xreset xreset-selftest
 
 checks: xreset
