@@ -12,6 +12,7 @@ include tools/eco.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/release.mk
+include scripts/profile.mk
 
 RTL_FILES := rtl/bfr_pkg.sv $(filter-out rtl/bfr_pkg.sv,$(sort $(wildcard rtl/bfr*.sv)))
 RTL_DEPS  := $(RTL_FILES) $(wildcard rtl/*.svh)
