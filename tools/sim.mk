@@ -24,6 +24,10 @@ define xreset_files
 	  cat $(1)/models.f; } > $(1)/files.f
 endef
 
+# Scan shift with a probe at every SRAM macro, four states from X, no delays
+SCAN_SRAM_SIM = poppy sim -f $(1)/files.f --top scan_sram_tb --seed 1 --threads $(CHECK_THREADS) -nospecify \
+                --timescale 1ns/1ps
+
 # Verilator front end of the simulator, for the activity profile's dump
 PROFILE_VERILATE = poppy verilate
 
