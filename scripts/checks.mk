@@ -37,7 +37,7 @@ define require
 endef
 
 .PHONY: checks checks-selftest
-.PHONY: scan-flush scan-flush-selftest vt-mix vt-mix-selftest
+.PHONY: scan-flush scan-flush-selftest scan-sram scan-sram-selftest vt-mix vt-mix-selftest
 .PHONY: clock-check clock-check-selftest bumps bumps-selftest vt-recovery
 
 checks: scan-flush vt-mix clock-check bumps
@@ -61,6 +61,29 @@ scan-flush-selftest:
 	$(call expect_failure,python3 scripts/scan_flush.py --netlist $(CHECK_DIR)/scan_flush_broken/bfr.v \
 	  --report $(SCAN_REPORT) --def $(FINAL_DEF) --work $(CHECK_DIR)/scan_flush_broken \
 	  --threads $(CHECK_THREADS),$(CHECK_DIR)/scan_flush_broken/check.log,^FAIL chain)
+
+# ----------------------------------------------------------------------------
+# SRAM clocks in scan shift
+# ----------------------------------------------------------------------------
+SCAN_SRAM_DIR ?= $(CHECK_DIR)/scan_sram
+SCAN_SRAM      = python3 scripts/scan_sram.py --report $(SCAN_REPORT) --def $(FINAL_DEF)
+
+scan-sram:
+	$(call require,$(FINAL_NETLIST))
+	$(SCAN_SRAM) --netlist $(FINAL_NETLIST) --work $(SCAN_SRAM_DIR) \
+	  --simulator "$(call SCAN_SRAM_SIM,$(abspath $(SCAN_SRAM_DIR)))"
+
+# Every SRAM clock gate takes scan_en on its test enable instead of the tie,
+# so that the gates open on every shift edge
+scan-sram-selftest:
+	$(call require,$(FINAL_NETLIST))
+	mkdir -p $(SCAN_SRAM_DIR)_broken
+	perl -0p -e '$$n += s/(ICG\w+\s+\\\S+u_sram\.u_clock_gate\.u_icg\s+\([^;]*?\.SE\()\s*[^()\s]+\s*\)/$${1}scan_en)/g;' \
+	  -e 'END { die "$$n SRAM clock gates changed, 16 expected\n" unless $$n == 16 }' \
+	  $(FINAL_NETLIST) > $(SCAN_SRAM_DIR)_broken/bfr.v
+	$(call expect_failure,$(SCAN_SRAM) --netlist $(SCAN_SRAM_DIR)_broken/bfr.v --work $(SCAN_SRAM_DIR)_broken \
+	  --simulator "$(call SCAN_SRAM_SIM,$(abspath $(SCAN_SRAM_DIR)_broken))",\
+	  $(SCAN_SRAM_DIR)_broken/check.log,^FAIL [^ ]+u_sram\.u_macro: [1-9][0-9]* clock edges with ce_in high)
 
 # ----------------------------------------------------------------------------
 # Vt mix
