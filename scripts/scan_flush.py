@@ -71,21 +71,26 @@ def prepare_models(work, lib_dir, project, netlist):
             fail(f"no cell models from Liberty: {result.stderr.strip()[:200]}")
         files.append(target)
 
-        # The clock gate has no function in Liberty
-        gate = (project / "rtl/models/ICGx1_ASAP7_75t_R.sv").read_text()
-        gate_file = cell_dir / f"ICGx1_ASAP7_75t_{vt}.sv"
-        gate_file.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", gate))
+    used = {}
+    for master, body in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\((.*?)\);", netlist.read_text(), re.S | re.M):
+        if master in ("module", "input", "output", "wire", "assign", "inout"):
+            continue
+        used[master] = used.get(master, False) or bool(body.strip())
+
+    # The clock gate has no function in Liberty. Repair can upsize it, so
+    # every size in the netlist gets the model of ICGx1.
+    gate = (project / "rtl/models/ICGx1_ASAP7_75t_R.sv").read_text()
+    gates = {f"ICGx1_ASAP7_75t_{vt}" for vt in VT_TAGS}
+    gates.update(master for master in used if re.fullmatch(r"ICG\w+_ASAP7_75t_(?:R|L|SL)", master))
+    for master in sorted(gates):
+        gate_file = cell_dir / f"{master}.sv"
+        gate_file.write_text(re.sub(r"\bICGx1_ASAP7_75t_R\b", master, gate))
         files.append(gate_file)
     defined = set()
     for model in files:
         defined.update(re.findall(r"^\s*module\s+(\w+)", model.read_text(), re.M))
 
     # Physical cells (taps, fill, decap) have no model and no connections
-    used = {}
-    for master, body in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\((.*?)\);", netlist.read_text(), re.S | re.M):
-        if master in ("module", "input", "output", "wire", "assign", "inout"):
-            continue
-        used[master] = used.get(master, False) or bool(body.strip())
     stubs = []
     missing = []
     for master, connected in sorted(used.items()):
