@@ -188,23 +188,32 @@ proc nearest_tap {level x y} {
 # One pair's branch: the pin buffer at the pins, the feed buffer beside the
 # tap, driven from the tap's input net, and relays at even steps along the way
 # between them, first along the tap's row and then up the pins' channel, so
-# that no stretch of wire carries more than a third of the way. Returns the
-# new cells and nets.
+# that no stretch of wire carries more than a third of the way. Where each
+# pin is a clock gate's input, the gates drive the macro pins and the branch
+# has no pin buffer. Returns the new cells and nets.
 proc build_branch {index pins tap relays} {
-  global sram_pair_buffer sram_feed_buffer
+  global sram_pair_buffer sram_feed_buffer sram_clock_gates
   lassign [pin_centroid $pins] x y
   lassign $tap nearest tap_x tap_y distance
-  set buffer [place_cell $sram_pair_buffer sram_clkbuf_pair_$index $x $y]
+  if {!$sram_clock_gates} {
+    set buffer [place_cell $sram_pair_buffer sram_clkbuf_pair_$index $x $y]
+  }
   set feed [place_cell $sram_feed_buffer sram_clkbuf_feed_$index $tap_x $tap_y]
-  set net [clock_net sram_clock_pair_$index]
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [sta::sta_to_db_pin $pin] connect $net
+  set cells {}
+  set nets {}
+  if {!$sram_clock_gates} {
+    set net [clock_net sram_clock_pair_$index]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      [sta::sta_to_db_pin $pin] connect $net
+    }
+    set cells [list $buffer]
+    set nets [list $net]
   }
   set feed_net [clock_net sram_clock_feed_$index]
   [$feed findITerm Y] connect $feed_net
-  set cells [list $buffer $feed]
-  set nets [list $net $feed_net]
+  lappend cells $feed
+  lappend nets $feed_net
   set run [expr {abs($x - $tap_x)}]
   for {set step 1} {$step <= $relays} {incr step} {
     set along [expr {$distance * $step / ($relays + 1.0)}]
@@ -222,7 +231,13 @@ proc build_branch {index pins tap relays} {
     lappend cells $relay
     lappend nets $feed_net
   }
-  [$buffer findITerm A] connect $feed_net
+  if {$sram_clock_gates} {
+    foreach pin $pins {
+      [sta::sta_to_db_pin $pin] connect $feed_net
+    }
+  } else {
+    [$buffer findITerm A] connect $feed_net
+  }
   [$feed findITerm A] connect [[$nearest findITerm A] getNet]
   list $cells $nets
 }
@@ -280,7 +295,8 @@ proc branch_score {pins} {
 # Sizes of the pin buffer, then the feed buffer and the relays, then the pin
 # buffer again, each chosen from the menu with the others held, as the ECO
 # stage's first round sizes them on the extracted wires. Clock gates in the
-# branch are sized first and last, from the gate menu.
+# branch are sized first and last, from the gate menu, and the feed buffer
+# takes the pin buffer's second turn.
 proc size_branch {cells pins} {
   global sram_size_menu sram_gate_menu
   set gates [branch_gates $pins]

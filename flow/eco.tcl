@@ -29,8 +29,9 @@ global_route -start_incremental
 # Each SRAM pair's pin and feed buffers are sized on the extracted wires,
 # which a resize keeps, for its own two SRAMs. The aim is the window's middle
 # at SS and FF alike: the pair of sizes with the least worst distance from it
-# wins. Where each SRAM has a clock gate of its own on the pair's net, the
-# gates are sized first and last, from the gate menu.
+# wins. Where each SRAM has a clock gate of its own, the branch has no pin
+# buffer and ends on the gates, which are sized first and last, from the gate
+# menu.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
 
 proc pin_arrival {pin corner} {
@@ -123,12 +124,20 @@ proc best_masters {insts pins} {
 measure_flop_mean
 puts "SRAM clock advance before: [format %.2f [lead_score $sram_clock_pins]] half-widths from the middle"
 foreach inst [$block getInsts] {
-  if {![regexp {^sram_clkbuf_pair_([0-9]+)$} [$inst getName] -> index]} continue
-  set buffers [list $inst [$block findInst sram_clkbuf_feed_$index]]
+  if {![regexp {^sram_clkbuf_(pair|feed)_([0-9]+)$} [$inst getName] -> kind index]} continue
+  set pair [$block findInst sram_clkbuf_pair_$index]
+  if {$kind eq "feed" && $pair ne "NULL"} continue
+  if {$pair eq "NULL"} {
+    set buffers {}
+  } else {
+    set buffers [list $pair]
+  }
+  lappend buffers [$block findInst sram_clkbuf_feed_$index]
   for {set step 1} {[set relay [$block findInst sram_clkbuf_relay_${index}_$step]] ne "NULL"} {incr step} {
     lappend buffers $relay
   }
-  set net [[$inst findITerm Y] getNet]
+  set driver [expr {$pair eq "NULL" ? [lindex $buffers end] : $pair}]
+  set net [[$driver findITerm Y] getNet]
   set pins {}
   set gates {}
   foreach pin $sram_clock_pins {

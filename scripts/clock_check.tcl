@@ -116,7 +116,7 @@ foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
 # Clock gates
 # ----------------------------------------------------------------------------
 # A register clock gate must open in shift, so its test enable must come
-# from scan_en, through buffers at most. A gate of an SRAM clock pin must
+# from scan_en, through buffers and pairs of inverters at most. A gate of an SRAM clock pin must
 # drive that pin alone, and its test enable must be tied low, so that it
 # stays closed while scan mode closes its enable. With SRAM_GATES=1 every
 # SRAM clock pin must be driven through a gate of its own.
@@ -124,9 +124,10 @@ set sram_gates_required [expr {[info exists env(SRAM_GATES)] && $env(SRAM_GATES)
 set gate_failures {}
 
 proc net_source {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return "port [$bterm getName]"
+      return [expr {$inverted ? "port [$bterm getName], inverted" : "port [$bterm getName]"}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -138,7 +139,11 @@ proc net_source {net} {
     set master [[$driver getMaster] getName]
     if {[string match TIELO* $master]} { return "tied low" }
     if {[string match TIEHI* $master]} { return "tied high" }
-    if {![string match BUF* $master]} { return "cell $master" }
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      return "cell $master"
+    }
     set net [[$driver findITerm A] getNet]
   }
   return "undriven"
