@@ -176,17 +176,21 @@ check-abstract-fails: $(V)/bfr.lef
 	perl -0pe 's/(\n  OBS\b.*?\n\s*LAYER M3 ;\n)/$$1     RECT  300 130 310 140 ;\n/s' $(V)/bfr.lef > $(B)/broken.lef
 	$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --lef $(B)/broken.lef,$(B)/broken_lef.txt,^FAIL abstract keep-out)
 
-# Every release from this checkout: 1.0 and 1.1 must equal the recorded
-# digests, and the grade must keep 1.0's pins and straps
-signoff: views eco-views grade-views
+# Every release from this checkout: 1.0, 1.1 and 1.2 must equal the recorded
+# digests, and the grade and the low-power build must keep 1.0's pins and
+# straps. One whole sign-off runs at a time, since each takes most of the
+# memory.
+signoff: views eco-views grade-views lp-views
 	$(MAKE) check-releases check-releases-fails
 	$(MAKE) check-dropin check-dropin-fails
 	$(MAKE) checks
 	$(MAKE) eco-checks
 	$(MAKE) grade-checks
+	$(MAKE) lp-checks
 	signoff run signoff/bfr.toml -D flow=$(patsubst $(CURDIR)/%,%,$(B))
 	signoff run signoff/bfr_eco.toml -D eco=$(patsubst $(CURDIR)/%,%,$(E))
 	signoff run signoff/bfr_1600.toml -D grade=$(GRADE_DEF)
+	signoff run signoff/bfr_lp.toml -D lp=$(LP_DEF)
 
 # ----------------------------------------------------------------------------
 # Integration gates
@@ -532,7 +536,9 @@ lp-dropin: lp-views
 	$(MAKE) --no-print-directory GRADE_DIR=$(LP_DEF) CHECK_DIR=build/checks/lp check-dropin check-dropin-fails
 
 # The first SRAM's clock pin moves from its gate's output onto the gate's
-# clock input, as a tree stage that hangs the macro pins would leave it
+# clock input, as a tree stage that hangs the macro pins would leave it. In
+# a second copy the first capture register gate takes its test enable from
+# the SRAM gates' tie, as synthesis' own gates would.
 lp-clock-check-fails: lp-final
 	mkdir -p build/checks/lp/clock_gate_broken
 	perl -0pe 'if (s/\(\s*(\S+)\s+clk\s*\)//) { my $$pin = $$1; s/(\(\s*\S+u_sram\.u_clock_gate\.u_icg\s+CLK\s*\))/$$1 ( $$pin clk )/ }' \
@@ -540,12 +546,18 @@ lp-clock-check-fails: lp-final
 	$(call expect_failure,LAYOUT=build/checks/lp/clock_gate_broken/bfr.def SPEF=$(L)/final/bfr.spef \
 	  SDC=constraints/bfr_func.sdc CORNER=ss SRAM_GATES=1 PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SHELL) \
 	  scripts/clock_check.tcl,build/checks/lp/clock_gate_broken/check.log,^FAIL SRAM .*not driven by a clock gate)
+	perl -0pe 'if (s/\(\s*(\S+u_capture_gate\.u_icg)\s+SE\s*\)//) { my $$gate = $$1; s/(\(\s*\S+u_sram\.u_clock_gate\.u_icg\s+SE\s*\))/$$1 ( $$gate SE )/ }' \
+	  $(L)/final/bfr.def > build/checks/lp/clock_gate_broken/tied.def
+	$(call expect_failure,LAYOUT=build/checks/lp/clock_gate_broken/tied.def SPEF=$(L)/final/bfr.spef \
+	  SDC=constraints/bfr_func.sdc CORNER=ss SRAM_GATES=1 PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SHELL) \
+	  scripts/clock_check.tcl,build/checks/lp/clock_gate_broken/tied.log,^FAIL register clock gate .*not scan_en)
 
 # The grid's bump feed points must be those of 1.0, since the release keeps
 # its M8 and M9 straps; the files differ only in the generator's line
 lp-checks: lp-views
-	$(LP_MAKE) scan-flush vt-mix bumps xreset
+	$(LP_MAKE) scan-flush vt-mix bumps xreset scan-sram scan-sram-selftest
 	$(LP_MAKE) $(LP_CLOCK_LIMITS) clock-check
+	$(MAKE) --no-print-directory lp-clock-check-fails lp-dropin
 	tail -n +2 $(L)/bfr.bumps.toml > $(L)/bumps_body.toml
 	tail -n +2 signoff/bfr.bumps.toml | cmp - $(L)/bumps_body.toml
 	$(PYTHON) scripts/check_floorplan.py --grade flow/grade_lp.tcl $(L)/final/bfr.def

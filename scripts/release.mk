@@ -21,6 +21,7 @@ RELEASES         = --release 1.0=$(FLOW_FINAL) --release 1.1=$(ECO_FINAL) --rele
 
 .PHONY: release-digests-record check-releases check-releases-fails
 .PHONY: check-dropin check-dropin-fails check-grade-sources check-grade-sources-fails
+.PHONY: check-lp-sources check-lp-sources-fails
 
 # ----------------------------------------------------------------------------
 # Release digests
@@ -76,5 +77,23 @@ check-grade-sources-fails:
 	  grade/design.json > $(CHECK_DIR)/grade_sources_broken/design.json
 	$(call expect_failure,python3 scripts/check_grade_sources.py --grade $(CHECK_DIR)/grade_sources_broken/design.json \
 	  $(GRADE_SOURCES),$(CHECK_DIR)/grade_sources_broken/check.log,^FAIL bench plusargs)
+
+# ----------------------------------------------------------------------------
+# Low-power build's sources against 1.1
+# ----------------------------------------------------------------------------
+LP_DIR     ?= build/lp
+LP_SOURCES  = --release eco/design.json --patches lowpower --rtl $(LP_DIR)/src/rtl
+
+check-lp-sources:
+	python3 scripts/check_grade_sources.py --grade lowpower/design.json $(LP_SOURCES)
+
+# The first bench run leaves the low-power build's description
+check-lp-sources-fails:
+	$(call require,lowpower/design.json)
+	mkdir -p $(CHECK_DIR)/lp_sources_broken
+	perl -ne 'if (!$$cut && /^\s*"\+test=/) { $$cut = 1; next } print' \
+	  lowpower/design.json > $(CHECK_DIR)/lp_sources_broken/design.json
+	$(call expect_failure,python3 scripts/check_grade_sources.py --grade $(CHECK_DIR)/lp_sources_broken/design.json \
+	  $(LP_SOURCES),$(CHECK_DIR)/lp_sources_broken/check.log,^FAIL bench plusargs)
 
 .DEFAULT_GOAL := $(release_default_goal)
