@@ -422,3 +422,23 @@ take effect. The core keeps resolving, and its registers keep their values.
 ``rpt_tready`` and ``pcd_req_ready`` are cleared asynchronously by the core
 reset, so neither port accepts a transfer while the core is in reset.
 ``apb_pready`` stays low during an APB reset.
+
+7 Releases
+==========
+
+The releases of the block share the ports, the register map and the
+behaviour at the ports that this document states. Release 1.0 reads 0 as the
+revision in ``ID`` and has no ``CTRL``, as section 5 says. The others differ
+only as listed below.
+
+.. table:: Differences between releases
+
+   =======  ============  ===============================================================
+   Release  ``clk_core``  Difference at the ports
+   =======  ============  ===============================================================
+   1.1      1.45 GHz      None beyond section 5
+   1.2      1.6 GHz       A map with segment edges can complete one cycle later than in
+                          1.1, which this document does not bound
+   1.3      1.45 GHz      None. The SRAMs keep their contents through scan shift, where
+                          in the other releases shifting may write them
+   =======  ============  ===============================================================
