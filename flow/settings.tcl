@@ -158,6 +158,10 @@ set sram_pin_slew_most  {}
 set sram_size_menu      {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL
                          BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                          BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Table of each pair's branch from an earlier trial on the same placement,
+# which the tree stage then builds without the trial (cts.tcl). It comes from
+# the environment alone, so that only a build that names one skips the trial.
+set sram_branch_table   [expr {[info exists env(SRAM_BRANCH_TABLE)] ? $env(SRAM_BRANCH_TABLE) : ""}]
 set apb_delay_cell      BUFx2_ASAP7_75t_R
 set apb_delay_limit     40
 set apb_balance_margin  15
