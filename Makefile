@@ -13,6 +13,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include scripts/release.mk
 include scripts/profile.mk
+include scripts/branch_table.mk
 
 RTL_FILES := rtl/bfr_pkg.sv $(filter-out rtl/bfr_pkg.sv,$(sort $(wildcard rtl/bfr*.sv)))
 RTL_DEPS  := $(RTL_FILES) $(wildcard rtl/*.svh)
@@ -79,7 +80,7 @@ $(eval $(call layout_stage,scan_swap,$(B)/pdn.odb))
 $(eval $(call layout_stage,place,$(B)/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,$(B)/place.odb))
 $(eval $(call layout_stage,detail_place,$(B)/scan_stitch.odb))
-$(eval $(call layout_stage,cts,$(B)/detail_place.odb))
+$(eval $(call layout_stage,cts,$(B)/detail_place.odb $(SRAM_BRANCH_TABLE)))
 $(eval $(call layout_stage,route,$(B)/cts.odb))
 $(eval $(call layout_stage,eco,$(B)/route.odb))
 $(eval $(call layout_stage,recover,$(B)/eco.odb))
@@ -383,8 +384,14 @@ GRADE_RTL  := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_MAKE  = $(MAKE) --no-print-directory FLOW_BUILD=$(G) FLOW_GRADE=1600 FUNC_SDC=$(GRADE_SDC) \
               RTL_FILES="$(GRADE_RTL)" RTL_DEPS="$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_DEPS))" \
               CLOCK_SDC=$(GRADE_SDC) CHECK_DIR=build/checks/grade BUMPS_FILE=$(G)/bfr.bumps.toml \
-              OPT_ARGS='$(GRADE_OPT_ARGS)' SYNTH_SETUP_UNCERTAINTY=$(GRADE_SYNTH_UNCERTAINTY)
+              OPT_ARGS='$(GRADE_OPT_ARGS)' SYNTH_SETUP_UNCERTAINTY=$(GRADE_SYNTH_UNCERTAINTY) \
+              SRAM_BRANCH_TABLE=$(GRADE_BRANCH_TABLE)
 GRADE_DEF   = $(patsubst $(CURDIR)/%,%,$(G))
+
+# A branch table of an earlier trial builds the SRAM clock branches of the
+# tree stage without the trial, to the same database. It is empty here, so
+# that a plain make runs the trial; CI's grade stream names the committed one.
+GRADE_BRANCH_TABLE ?=
 
 # Clock skew and SRAM clock window of the grade, from the specification:
 # each SRAM clock pin at least 2 ps inside the window of 20 to 50 ps
