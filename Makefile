@@ -245,7 +245,7 @@ ci-release:
 	$(MAKE) --no-print-directory -j1 $(CI_RELEASE)
 
 ci-grade:
-	$(MAKE) --no-print-directory -j1 $(CI_GRADE)
+	$(MAKE) --no-print-directory -j1 GRADE_BRANCH_TABLE=$(BRANCH_TABLE) $(CI_GRADE)
 
 equivalence: $(B)/final/bfr.def
 	$(call run_equivalence,$(B)/final/bfr.v)
