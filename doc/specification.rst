@@ -730,6 +730,24 @@ estimate, and sizes every buffer of each branch after routing on the
 extracted wires, in up to three rounds. All eight pairs took the level-1
 tap, with one or two relays (run 15).
 
+The trial takes most of the tree stage's time (the stage ran 893 s with it
+and 227 s without, on the placed grade of 62282e8). A trial-mode build
+writes its choice to ``sram_branches.txt`` in the build folder, one row for
+each pair with the tap level, the number of relays, the tap, the SRAM
+instances of the pair and the masters of its pin buffer, feed buffer and
+relays, below the trial's tap levels and most relays. The grade's committed
+table, ``flow/sram_branches_1600.txt``, is that file from the placed grade.
+A build given a table (``GRADE_BRANCH_TABLE`` in make) times no trial, but
+still builds and removes every trial branch in the trial's order, because
+the database's instance and net ids follow the order of creation and
+removal. Its tree-stage database is then identical to the trial's, and the
+stage fails on a table that names another pair, tap, master or set of
+choices. CI's grade stream builds from the committed table, and ``make
+check-branch-table`` compares that table with the one that a trial-mode
+build wrote. The table holds only for the placement that it was written on,
+so it is recorded again (``make branch-table-record``) from a trial-mode
+build whenever the placed grade changes.
+
 15.6 Floorplan and utilization
 ------------------------------
 
