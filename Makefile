@@ -188,6 +188,8 @@ signoff: views eco-views grade-views lp-views
 	$(MAKE) eco-checks
 	$(MAKE) grade-checks
 	$(MAKE) lp-checks
+	$(MAKE) check-branch-table check-branch-table-fails
+	$(MAKE) GRADE_DIR=$(LP_DEF) BRANCH_TABLE=$(LP_BRANCH_TABLE_FILE) check-branch-table check-branch-table-fails
 	signoff run signoff/bfr.toml -D flow=$(patsubst $(CURDIR)/%,%,$(B))
 	signoff run signoff/bfr_eco.toml -D eco=$(patsubst $(CURDIR)/%,%,$(E))
 	signoff run signoff/bfr_1600.toml -D grade=$(GRADE_DEF)
@@ -226,30 +228,55 @@ image: $(B)/final/bfr.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/final/bfr.def LAYOUT_PNG=$(CURDIR)/doc/layout.png \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(B)/image.log 2>&1
 
-# The test command of the README. Three independent streams run side by
-# side, each in order: the function checks of every configuration, the 1.0
-# layout and its 1.1 ECO, and the grade's layout. Each layout runs at the
-# flow's pinned thread count, so that its results repeat.
-CI_FUNCTION := model-test cases-check proof function eco-model-test eco-function grade-function
+# The test command of the README. Four independent streams run side by
+# side: the function checks of every configuration, the 1.0 layout with its
+# checks and then its 1.1 ECO, the grade's layout and the low-power build's
+# layout. The 1.1 ECO's synthesis runs beside the 1.0 layout, and its layout
+# change beside the 1.0 checks once the 1.0 database stands. The grade and
+# the low-power build take their SRAM clock branches from the committed
+# tables, which make signoff checks against their trials. Each layout runs at
+# the flow's pinned thread count, so that its results repeat.
+CI_FUNCTION := model-test cases-check proof function eco-model-test eco-function grade-function lp-function
 CI_RELEASE  := route-gate early check-floorplan check-floorplan-fails equivalence check-abstract \
-               check-abstract-fails eco-route-gate eco-equivalence
+               check-abstract-fails
+CI_ECO      := eco-route-gate eco-equivalence
 CI_GRADE    := grade-route-gate grade-early grade-check-floorplan grade-equivalence
+CI_LP       := lp-route-gate lp-early lp-check-floorplan lp-equivalence
 
-.PHONY: ci ci-sources ci-function ci-release ci-grade
+.PHONY: ci ci-sources ci-function ci-release ci-release-checks ci-eco ci-grade ci-lp
 
 ci: ci-sources
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-release ci-grade
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-release ci-grade ci-lp
 
-ci-sources: eco-src grade-src check-grade-sources check-grade-sources-fails
+ci-sources: eco-src grade-src lp-src check-grade-sources check-grade-sources-fails check-lp-sources \
+            check-lp-sources-fails
 
 ci-function:
+	@date +'%T ci-function start'
 	$(MAKE) --no-print-directory -j1 $(CI_FUNCTION)
+	@date +'%T ci-function end'
 
 ci-release:
+	@date +'%T ci-release start'
+	$(MAKE) --no-print-directory -j2 final eco-synth
+	$(MAKE) --no-print-directory -j2 ci-release-checks ci-eco
+	@date +'%T ci-release end'
+
+ci-release-checks:
 	$(MAKE) --no-print-directory -j1 $(CI_RELEASE)
 
+ci-eco:
+	$(MAKE) --no-print-directory -j1 $(CI_ECO)
+
 ci-grade:
+	@date +'%T ci-grade start'
 	$(MAKE) --no-print-directory -j1 GRADE_BRANCH_TABLE=$(BRANCH_TABLE) $(CI_GRADE)
+	@date +'%T ci-grade end'
+
+ci-lp:
+	@date +'%T ci-lp start'
+	$(MAKE) --no-print-directory -j1 LP_BRANCH_TABLE=$(LP_BRANCH_TABLE_FILE) $(CI_LP)
+	@date +'%T ci-lp end'
 
 equivalence: $(B)/final/bfr.def
 	$(call run_equivalence,$(B)/final/bfr.v)
@@ -483,8 +510,13 @@ L       := $(LP_BUILD)
 LP_RTL  := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_FILES))
 LP_MAKE  = $(MAKE) --no-print-directory FLOW_BUILD=$(L) FLOW_GRADE=lp \
            RTL_FILES="$(LP_RTL)" RTL_DEPS="$(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_DEPS))" \
-           CHECK_DIR=build/checks/lp BUMPS_FILE=$(L)/bfr.bumps.toml
+           CHECK_DIR=build/checks/lp BUMPS_FILE=$(L)/bfr.bumps.toml SRAM_BRANCH_TABLE=$(LP_BRANCH_TABLE)
 LP_DEF   = $(patsubst $(CURDIR)/%,%,$(L))
+
+# As for the grade, a plain make runs the branch trial and CI names the
+# committed table
+LP_BRANCH_TABLE      ?=
+LP_BRANCH_TABLE_FILE := flow/sram_branches_lp.txt
 
 # Clock skew and SRAM clock window of 1.0, each SRAM clock pin at least 2 ps
 # inside the window and driven through its own gate
