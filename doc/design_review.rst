@@ -148,3 +148,35 @@ and each was fixed in the plan before the grade's layout.
          ``eco/`` would change 1.1                                     the 1.1 release commit; grade patches live in    ``make check-grade-sources`` (patches change
                                                                        ``grade/`` and change ``rtl/`` only              only ``rtl/``)
    ====  ==================================================  ========  ===============================================  ==============================================
+
+Release 1.3 is a low-power build of the 1.1 function at 690 ps, with each
+SRAM and the large register groups behind clock gates, laid out anew on the
+1.0 outline and pins. A review of its plan found the five cases below, and
+each was fixed in the plan before the layout.
+
+.. table:: Release 1.3, the low-power build
+
+   ====  ==================================================  ========  ===============================================  ==============================================
+   Ref   Failing case                                        Severity  Fix                                              Covered by
+   ====  ==================================================  ========  ===============================================  ==============================================
+   P1    The wrapper's ``ICGx1`` on a macro clock pin        Serious   Each gate is a cell of its SRAM's branch,        Project clock check with ``SRAM_GATES=1``
+         misses the clock-pin slew limit and the SRAM                  placed at its macro's pin, in the tree's Vt,     (window at SS and FF, each macro pin on a
+         window, and the 1.0 tree stage's re-hanging of                sized with the branch up to ``ICGx8DC``; the     gate of its own), ``make lp-clock-check-fails``
+         the macro pins would bypass the gates                         tree stage hangs the gates' clock inputs and     on a DEF with one macro pin on its gate's
+                                                                       stops on a macro pin without its own gate        input; sign-off ``clocks`` (pin slew at TT)
+   P2    Synthesis-inserted clock gates keep their test      Serious   No gate is inserted by synthesis: every          Project clock check, which lists any
+         enable tied low, so shift breaks the chains                   register gate is an explicit ``bfr_clock_gate``  register gate whose test enable does not come
+                                                                       with ``scan_en`` on its test enable              from ``scan_en``, with ``make
+                                                                                                                        lp-clock-check-fails`` on a capture gate tied
+                                                                                                                        low; scan flush of the 16 chains
+   P3    Dropping the whole ``[[retimed]]`` entry fails the  Moderate  No patch of 1.3 touches the column rotator, so   Sign-off ``rtl`` on the 1.3 synthesis
+         ``rtl`` check on the rotator's output register                the entry stays whole in the 1.3 configuration
+         and the merger registers it feeds
+   P4    A fourth layout stream with its own branch trial    Moderate  CI builds the 1.2 and 1.3 SRAM branches from     CI time in the README; ``make
+         keeps CI over 30 minutes however the streams are              committed tables written by the trial, and       check-branch-table`` in ``make signoff`` with
+         arranged                                                      ``make signoff`` runs the trials and fails if    its self-test on a table with one relay more
+                                                                       their choice differs
+   P5    No planned check sees an SRAM written during        Serious   The SRAM gates are held closed while             ``make scan-sram`` on the final netlist, with
+         shift, because every one holds the scan inputs                ``scan_en`` is high, with their test enable      ``make scan-sram-selftest`` on a copy whose
+         at 0                                                          tied low                                         SRAM gates take ``scan_en``
+   ====  ==================================================  ========  ===============================================  ==============================================

@@ -248,8 +248,10 @@ synchronous reset or none, because ASAP7 has no scan flip-flop with an
 asynchronous reset. ``rpt_tready`` and ``pcd_req_ready`` are cleared
 asynchronously by the synchronized core reset and stay out of the scan chains,
 so that no port accepts a transfer while the logic behind it is in reset.
-Every clock gate's enable is forced on while its domain is in reset, so that
-gated units see the synchronous reset. In ``scan_mode`` each synchronizer
+Every clock gate in front of registers with a synchronous reset has its
+enable forced on while its domain is in reset, so that they see the reset.
+The gates that release 1.3 adds in front of registers without a reset, and
+its SRAM gates, stay as their enables set them (section 16.4). In ``scan_mode`` each synchronizer
 output follows its reset port. The minimum width of each reset is two cycles
 of its own clock.
 
