@@ -514,6 +514,14 @@ foreach group $groups {
   if {[dict exists $best $index]} {
     lassign [dict get $best $index] - level relays
   }
+  # A gate's clock pin moves with its size, so the gates take their chosen
+  # sizes before the branch is laid out to them, whatever size a trial left
+  set gates [branch_gates $pins]
+  if {[llength $gates] && [dict exists $best $index]} {
+    foreach gate $gates master [lrange [lindex [dict get $best $index] 3] end-[expr {[llength $gates] - 1}] end] {
+      $gate swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
   lassign [pin_centroid $pins] x y
   set tap [nearest_tap $level $x $y]
   lassign [build_branch $index $pins $tap $relays] cells

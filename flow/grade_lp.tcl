@@ -5,10 +5,13 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline, keep-out and rows of 1.0. The placed utilization may lie between
-# 1.0's 63% and the placer's density target of 68%.
-set utilization_target    0.645
-set utilization_tolerance 0.020
+# Outline, keep-out and rows of 1.0. The gated registers lose their load
+# multiplexers, so the placed cells take less than 1.0's 63%: 61.8% placed
+# and 63.0% on the final DEF in the trial layout (run 19). The band is 60 to
+# 65%, which holds 1.0's figure and leaves the placer's density target of 68%
+# room for repair.
+set utilization_target    0.625
+set utilization_tolerance 0.025
 
 # ----------------------------------------------------------------------------
 # Pins
