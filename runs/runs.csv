@@ -54,5 +54,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 15,trial,2,cts,,,,,,,,"grade branch trial with buffers at their starting size: choices 19 to 148 ps short of the window middle at SS, ranking favoured the fewest cells; stopped during the tree stage, trial gained a sizing search"
 15,trial,2,cts,,,,,,,,"grade branch trial sized in up to three rounds: 18 of 64 trials in 7 minutes; stopped for run time, one round kept at the tree stage"
 18,62282e8,2,power,,,,,,13266,86676,"power trial of the rebuilt 1.1 database: 155.39 mW on the workload at TT (64.5 mW in the SRAM views, 22.8 mW flip-flops), IR 2.28%, estimates"
-19,f858308,2,final,15.0,0.0,10.8,0,0,30468,209759,"low-power L1, SRAM and capture gates: clock check failed, u_rbuf.g_bank[0] 21.8 ps ahead at FF (22 to 48); pin buffer left out of gated branches"
+19,f858308,2,final,15.0,0.0,10.8,0,0,,,"low-power L1, SRAM and capture gates: clock check failed, u_rbuf.g_bank[0] 21.8 ps ahead at FF (22 to 48); pin buffer left out of gated branches"
 19,f97d31a,2,signoff,18.8,0.0,10.9,0,0,12908,83722,"low-power L2, all register gates: whole sign-off passed 29 checks, failed record only; 85.13 mW, IR 1.37% (estimates); own checks passed"
