@@ -790,3 +790,191 @@ typical-only views and are estimates. The skew was 14.6 ps at SS and 9.5 ps
 at FF, and the SRAM clock pins were 30.4 to 38.4 ps ahead at SS and 24.4 to
 33.4 ps at FF, inside the window with its margin. The release run passed on
 the same database (run 17, section 5).
+
+16 Release 1.3: the low-power build
+===================================
+
+16.1 Targets
+------------
+
+Release 1.3 is a new layout of the 1.1 function at 690 ps for the chips that
+run the block at 1.45 GHz from a power-over-Ethernet budget. It has the
+function of release 1.1, ``ID`` included, and the outline, pins, keep-out
+and M8 and M9 supply straps of 1.0, so that it drops into the chip in place
+of 1.0 or 1.1. Its power comes down because each SRAM is clocked only on the
+cycles on which it is accessed and the large register groups only when they
+load. Releases 1.0, 1.1 and 1.2 build from the same sources as before, to the
+same databases. The targets that differ from 1.1 are listed below. All others
+are those of section 1, at 690 ps.
+
+.. table:: Targets of release 1.3
+
+   ===============================  =======================  ==============================
+   Item                             Release 1.1              Release 1.3
+   ===============================  =======================  ==============================
+   Power on the workload at TT      155.4 mW (run 18)        at most 110 mW
+   SRAM clock                       every cycle              accessed cycles only
+   SRAM clock advance               20 to 50 ps              20 to 50 ps, 2 ps inside,
+                                                             after the gate
+   Placed utilization               63% at RTL freeze        60 to 65%
+   Scan shift                       may write the SRAMs      never clocks an SRAM
+   ===============================  =======================  ==============================
+
+16.2 Power
+----------
+
+The power trial of 1.1 (run 18) read 155.4 mW on the workload at TT. Of it,
+44.0 mW is the power that the limits state for each macro whatever it does,
+and 64.5 mW comes from the macros' views, 62.4 mW of which is clock energy
+charged on every edge at the clock pin (3.90 mW a macro at 1.45 GHz). At most
+two of each group of eight macros are accessed in a cycle, so with each
+macro clocked only on its accessed edges the views' clock share is at most
+4 x 3.90 = 15.6 mW in any cycle, and 155.4 - 62.4 + 15.6 = 108.6 mW bounds the
+block before its new gates and enables. On the workload the macros are
+accessed on 4.2% (each report buffer) and 9.2 to 12.3% (the maps) of the
+cycles, so their clock share falls to about 4.7 mW. The register groups of
+section 16.4 held their value on 83% of their edges or more, and gating them
+pays for the gates and enables. The stated 44.0 mW stays in every figure.
+These figures rest on the SRAMs' typical-only views and are estimates, and a
+compiled SRAM's power with ``ce`` low differs from these views, which charge
+the clock energy on every edge.
+
+16.3 SRAM clock gating
+----------------------
+
+Each macro's wrapper has a clock gate of its own (``bfr_clock_gate``). Its
+enable is the macro's own access, ``ce``, so the macro sees exactly the edges
+on which it is written or read, and it keeps ``rd_out`` on the others, as the
+logic behind it expects from 1.1. The macro's ``ce_in`` and every other input
+are those of 1.1. The bank select and ``rd_data`` registers of the report
+buffers and maps stay ungated, because an error response relies on the
+select giving zero data.
+
+The gate's enable is timed by the gate's own setup and hold at SS and FF.
+The gate's clock input is ahead of the flip-flops by the SRAM advance plus
+the gate's delay, so the enable path has that much less than a flip-flop's
+setup budget. The access is formed in one AND-OR level from registered write
+and read enables and users, so the path stays short and needs no earlier
+copy.
+
+16.4 Register clock gating
+--------------------------
+
+The groups below were clocked on every cycle in 1.1 while they mostly held
+their value (run 18). Each is loaded through an explicit clock gate opened by
+the condition under which it loads, with ``scan_en`` on the gate's test
+enable.
+
+.. table:: Gated register groups of release 1.3
+
+   =============  ==========================================  =====  =====  ================================================
+   Unit           Group                                       Flops  Gates  Enable
+   =============  ==========================================  =====  =====  ================================================
+   ``u_rbuf``     capture register of each bank               512    8      the bank's access, one cycle before
+   ``u_pmap``     capture register of each bank               1,024  8      the bank's access, one cycle before
+   ``u_ingress``  report descriptor of each user              624    8      a report header of that user
+   ``u_fifo``     matrix and tag of each tone FIFO entry      1,224  3      a tone written into that entry
+   ``u_pcd``      response FIFO data and tag of each entry    1,152  8      a map word written into that entry
+   ``u_regs``     staging and committed configuration         1,088  16     a write of that user's staging registers,
+                  of each user                                              or a commit of that user, or reset
+   ``u_unpack``   word ring entries and report contexts       674    10     a word written into that entry, a context
+                                                                            pushed into that slot
+   =============  ==========================================  =====  =====  ================================================
+
+A capture register follows its macro's output, which changes only on the
+macro's accessed edges, so it now loads on the edge after an access instead
+of on every edge. Only the register file's groups have a synchronous reset,
+and their enables include the reset as the lanes' do. The phase accumulator
+keeps its read, add and write-back for one entry within one cycle, and is
+not gated.
+
+16.5 Scan
+---------
+
+The register gates take ``scan_en`` as their test enable, so shift reaches
+every flip-flop, and the 16 chains stay balanced within one flip-flop. The
+SRAM gates are held closed while the chains shift: their enable is
+``ce & ~scan_en`` and their test enable is tied low. No shift edge then
+reaches a macro, so shifting never writes an SRAM. Scan capture, with
+``scan_mode`` at 1 and ``scan_en`` at 0, keeps the macros working, as the
+locked bench's scan-mode reset test requires. The equivalence proof, the
+bench and sign-off all hold the scan inputs at 0, so none of them sees this
+rule. The project's own test (``make scan-sram``) shifts random data through
+the final netlist with ``scan_mode`` and ``scan_en`` at 1 and fails if any
+macro sees a clock edge with ``ce_in`` high or unknown. It is seen to fail on
+a copy whose SRAM gates take ``scan_en`` as their test enable.
+
+16.6 SRAM clock branches
+------------------------
+
+The gate is a cell of its SRAM's clock branch. The wrapper's ``ICGx1`` cannot
+drive a macro's clock pin: into about 27 fF it takes some 127 ps at SS and
+gives about 181 ps of slew at TT, against the clock-pin limit of 60 ps. Each
+gate is therefore placed 3 um from its macro's clock pin, in the channel of
+the pair, takes the tree's Vt, and is sized with the branch from ``ICGx1`` to
+``ICGx8DC``. The branch of each pair runs from the input net of a level-1 or
+level-2 tree buffer through a feed buffer beside it and up to three relays
+to the two gates, which drive their macro pins alone, so the pin buffer of
+the other releases is left out. The tree stage hangs the gates' clock inputs
+on the branch and leaves each macro pin on its gate's output. It stops if a
+macro pin is not driven by a gate of its own, and the clock check fails on
+such a pin (seen to fail on a DEF with one macro pin moved onto its gate's
+input). The level and relay count of each pair are chosen by trial on the
+placement estimate, and every buffer and gate is sized again after routing,
+as for 1.2 (section 15.5).
+
+The window is that of section 15.5, 20 to 50 ps ahead of the flip-flops'
+mean arrival, since neither bound follows the period, and every macro pin
+must lie at least 2 ps inside it at SS and FF, measured at the macro pin
+behind its gate. The budget of the longest branch, report buffer 0's at 220
+um from its tap in layout L2 (run 19), is listed below with the SDC's 5%
+derate, against the flip-flops' mean of 240 ps at SS and 159 ps at FF.
+
+.. table:: SRAM clock branch budget of report buffer 0, layout L2
+
+   ===============================  ========  ========
+   Stage                            SS, ps    FF, ps
+   ===============================  ========  ========
+   Clock port and root buffer       31.8      18.0
+   Feed buffer at the level-1 tap   41.8      27.2
+   Three relays                     74.6      44.8
+   Clock gate, ``ICGx4DC``          46.1      28.0
+   Gate to macro pin                2.7       2.6
+   Arrival at the macro pin         196.8     120.6
+   ===============================  ========  ========
+
+The gate takes about a quarter of the branch, as much as two relays, which
+is why the gated branches start one level up and carry more relays than
+those of 1.2.
+
+16.7 Floorplan and utilization
+------------------------------
+
+The outline, rows, keep-out, macro places and M8 and M9 straps are those of
+1.0, and every signal pin is placed from ``flow/pin_plan.txt`` as for 1.2.
+The gated registers lose their load multiplexers, so the placed cells of
+layout L2 took 61.8% of the core less the keep-out, and 63.0% on its final
+DEF (run 19), below 1.0's 63% at placement. The band of the low-power build
+is 60 to 65%, which holds 1.0's figure and leaves the placer's density
+target of 68% room for repair. The limit of 70% is not approached.
+
+16.8 IR drop
+------------
+
+The grid, its straps and the bump feed points are those of 1.0. The static
+drop follows the current, and layout L2 read 1.37% at 85.1 mW, against 1.1's
+2.28% at 155.4 mW (runs 18 and 19), within the 3% limit. Both are estimates.
+
+16.9 Results
+------------
+
+Layout L2 (run 19) passed every check of the sign-off but the record, with
++18.8 ps of setup slack at SS, +10.9 ps of hold slack at FF and 85.1 mW on
+the workload at TT, of which 50.8 mW is in the macros, 44.0 mW of it stated.
+The release's database is a rebuild with the committed flow, whose figures
+are given in the README with the run that made them.
+
+Apart from power, what differs from 1.1 is internal: the clock gates, the
+register names of the gated groups (``u_ingress.g_descriptor[u]`` and the
+like), and the SRAMs' contents, which scan shift now leaves as they were.
+Nothing differs at the ports, as the interface specification states.
