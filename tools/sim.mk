@@ -7,7 +7,8 @@ sim_default_goal := $(.DEFAULT_GOAL)
 
 CHECK_DIR      ?= build/checks
 CHECK_THREADS  ?= 4
-FINAL_NETLIST  ?= $(or $(FLOW_BUILD),build/flow)/final/bfr.v
+
+# FINAL_NETLIST comes from FINAL_DIR in scripts/checks.mk, as the DEF does
 XRESET_NETLIST ?= $(FINAL_NETLIST)
 XRESET_DIR     ?= $(CHECK_DIR)/xreset
 
