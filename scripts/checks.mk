@@ -52,15 +52,24 @@ scan-flush:
 	python3 scripts/scan_flush.py --netlist $(FINAL_NETLIST) --report $(SCAN_REPORT) --def $(FINAL_DEF) \
 	  --work $(CHECK_DIR)/scan_flush --threads $(CHECK_THREADS)
 
-# The first scan flip-flop's scan input is tied low, which cuts its chain
+# The first scan flip-flop's scan input is tied low, which cuts its chain.
+# In a copy of the chain report the first flip-flop gets a name that the
+# netlist lacks, as in a report of another layout.
 scan-flush-selftest:
 	$(call require,$(FINAL_NETLIST))
+	$(call require,$(SCAN_REPORT))
 	mkdir -p $(CHECK_DIR)/scan_flush_broken
 	perl -0pe 's/(SDFH\w+\s+\S+\s*\([^;]*?\.SI\()\s*[^()\s]+\s*\)/$${1}1'\''b0)/' \
 	  $(FINAL_NETLIST) > $(CHECK_DIR)/scan_flush_broken/bfr.v
 	$(call expect_failure,python3 scripts/scan_flush.py --netlist $(CHECK_DIR)/scan_flush_broken/bfr.v \
 	  --report $(SCAN_REPORT) --def $(FINAL_DEF) --work $(CHECK_DIR)/scan_flush_broken \
 	  --threads $(CHECK_THREADS),$(CHECK_DIR)/scan_flush_broken/check.log,^FAIL chain)
+	perl -pe 's/^(\s+\S+)/$${1}_moved/ if /^\s+\S/ && !$$done++' \
+	  $(SCAN_REPORT) > $(CHECK_DIR)/scan_flush_broken/scan_chains.txt
+	$(call expect_failure,python3 scripts/scan_flush.py --netlist $(FINAL_NETLIST) \
+	  --report $(CHECK_DIR)/scan_flush_broken/scan_chains.txt --def $(FINAL_DEF) \
+	  --work $(CHECK_DIR)/scan_flush_broken/report --threads $(CHECK_THREADS),\
+	  $(CHECK_DIR)/scan_flush_broken/report.log,^FAIL scan flush: 1 of [0-9]+ flip-flops in .* not in the netlist)
 
 # ----------------------------------------------------------------------------
 # SRAM clocks in scan shift

@@ -20,31 +20,57 @@ def fail(message):
 
 
 # ----------------------------------------------------------------------------
-# Chain lengths
+# Chain lengths and members
 # ----------------------------------------------------------------------------
-def lengths_from_report(path):
+def chains_from_report(path):
     lengths = {}
+    members = {}
+    chain = None
     for line in Path(path).read_text().splitlines():
         match = re.match(r"chain\s+(\d+)\s+length\s+(\d+)", line)
         if match:
-            lengths[int(match.group(1))] = int(match.group(2))
-    return lengths
+            chain = int(match.group(1))
+            lengths[chain] = int(match.group(2))
+            members[chain] = []
+        elif chain is not None and line.strip():
+            members[chain].append(line.split()[0].replace("\\", ""))
+    return lengths, members
 
 
-def lengths_from_def(path):
+def chains_from_def(path):
     text = Path(path).read_text()
     section = re.search(r"^SCANCHAINS\s+\d+\s*;(.*?)^END SCANCHAINS", text, re.S | re.M)
     if not section:
-        return {}
+        return {}, {}
     lengths = {}
+    members = {}
     for order, chain in enumerate(re.findall(r"^\s*-\s+(.*?);", section.group(1), re.S | re.M)):
         start = re.search(r"\+\s*START\s+PIN\s+scan_in\\?\[(\d+)\\?\]", chain)
         index = int(start.group(1)) if start else order
-        members = 0
+        members[index] = []
         for part in re.findall(r"\+\s*(?:FLOATING|ORDERED)(.*?)(?=\+|$)", chain, re.S):
-            members += len(re.findall(r"(\S+)(?:\s*\([^)]*\))+", part))
-        lengths[index] = members
-    return lengths
+            members[index] += [name.replace("\\", "") for name in re.findall(r"(\S+)(?:\s*\([^)]*\))+", part)]
+        lengths[index] = len(members[index])
+    return lengths, members
+
+
+# The chain list must come from the simulated netlist. A list of another
+# layout gives lengths that fail as a short or long chain, far from the cause.
+def check_members(netlist, lengths, members, source):
+    flops = {name.lstrip("\\") for name in
+             re.findall(r"^\s*SDF\w+_ASAP7_75t_\w+\s+(\\\S+|\w+)\s*\(", netlist.read_text(), re.M)}
+    for chain in sorted(members):
+        if len(members[chain]) != lengths[chain]:
+            fail(f"chain {chain} of {source} has length {lengths[chain]} and {len(members[chain])} flip-flops")
+    listed = [name for chain in sorted(members) for name in members[chain]]
+    absent = [name for name in listed if name not in flops]
+    if absent:
+        fail(f"{len(absent)} of {len(listed)} flip-flops in {source} not in the netlist {netlist}, "
+             f"first {absent[0]}")
+    unlisted = flops - set(listed)
+    if unlisted:
+        fail(f"{len(unlisted)} scan flip-flops of the netlist {netlist} in no chain of {source}, "
+             f"first {sorted(unlisted)[0]}")
 
 
 # ----------------------------------------------------------------------------
@@ -134,14 +160,16 @@ def main():
 
     # Lengths
     lengths = {}
+    members = {}
     if args.report and Path(args.report).is_file():
-        lengths = lengths_from_report(args.report)
+        lengths, members = chains_from_report(args.report)
         source = args.report
     elif args.def_file and Path(args.def_file).is_file():
-        lengths = lengths_from_def(args.def_file)
+        lengths, members = chains_from_def(args.def_file)
         source = args.def_file
     if sorted(lengths) != list(range(CHAINS)):
         fail(f"no length for every chain (report {args.report}, DEF {args.def_file})")
+    check_members(netlist, lengths, members, source)
     print(f"chain lengths from {source}: " + " ".join(str(lengths[c]) for c in range(CHAINS)))
     length_file = work / "lengths.hex"
     length_file.write_text("".join(f"{lengths[c]:x}\n" for c in range(CHAINS)))
