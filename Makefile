@@ -487,7 +487,7 @@ grade-checks: grade-views
 	tail -n +2 signoff/bfr.bumps.toml | cmp - $(G)/bumps_body.toml
 	$(PYTHON) scripts/check_floorplan.py --grade flow/grade_1600.tcl $(G)/final/bfr.def
 
-grade-signoff: grade-checks
+grade-signoff: grade-checks eco-src
 	signoff run signoff/bfr_1600.toml -D grade=$(GRADE_DEF)
 
 endif
@@ -601,7 +601,7 @@ lp-checks: lp-views
 	tail -n +2 signoff/bfr.bumps.toml | cmp - $(L)/bumps_body.toml
 	$(PYTHON) scripts/check_floorplan.py --grade flow/grade_lp.tcl $(L)/final/bfr.def
 
-lp-signoff: lp-checks
+lp-signoff: lp-checks eco-src
 	signoff run signoff/bfr_lp.toml -D lp=$(LP_DEF)
 
 endif
