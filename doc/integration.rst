@@ -401,3 +401,66 @@ window of 20 to 50 ps with its 2 ps of margin, from a branch of the tree for
 each SRAM pair that starts at the level-1 buffer (run 15). Nothing of it
 reaches the chip's side: the SRAM clock pins are inside the block, and
 sign-off timed every SRAM pin against the macros' views at SS and FF.
+
+12 Release 1.3: the low-power build
+===================================
+
+Release 1.3 is a low-power build of the 1.1 function at 690 ps, for the
+chips that run the block at 1.45 GHz from a power-over-Ethernet budget. Each
+SRAM is clocked only on the cycles on which it is accessed, and the large
+register groups only when they load. It is a new layout of its own, drop-in
+on 1.0's outline, pins, keep-out and M8 and M9 straps, and comes with its own
+views, which ``make lp-views`` writes into ``build/lp/views/`` with the file
+names of section 2. The table below lists what the chip sees of it beside
+release 1.1.
+
+.. table:: The low-power build against release 1.1
+
+   ==============================  ====================================  ==============================
+   Item                            Low-power build                       Release 1.1
+   ==============================  ====================================  ==============================
+   ``clk_core`` period at SS       690 ps                                690 ps
+   Ports, pins, outline, keep-out  Those of 1.0, shape for shape         Those of 1.0
+   M8 and M9 supply straps         Those of 1.0                          Those of 1.0
+   Bump feed points for IR         Those of 1.0 (own bump check)         Those of 1.0
+   Port budgets                    310, 275 and 2,500 ps, as 1.1         310, 275 and 2,500 ps
+   Registers and behaviour         As 1.1                                Section 1
+   Scan chains                     16 chains of 904 and 905              903 and 904
+   SRAMs in scan shift             Not clocked, contents kept            May be written
+   Insertion delay, ``clk_core``   247.1 ps SS, 161.8 ps FF (mean)       206.8 ps SS, 133.6 ps FF
+   Insertion delay, ``clk_apb``    349.1 ps SS, 180.3 ps FF (mean)       274.8 ps SS, 142.7 ps FF
+   Power on the workload, TT       85.1 mW, estimate                      155.4 mW, estimate
+   Leakage at TT                   2.24 mW, estimate                     2.22 mW, estimate
+   Static IR drop                  1.38%, estimate                       2.28%, estimate
+   ==============================  ====================================  ==============================
+
+The figures come from run 21 (commit 8fa7b3c): its whole sign-off run for
+the timing, power, leakage and drop, and the project's clock check on the
+final database for the insertion delays, taken as in section 4. The drop-in
+check (``make lp-dropin``) compared the build's abstract view and final DEF
+with 1.0's and found the outline, all 351 pins with their 437 shapes, the M8
+and M9 straps of both supplies and the supply pins equal. Sign-off's
+``frozen`` check found the ports, pin shapes, pin order and outline of 1.0's
+final DEF kept.
+
+The build's constraint views carry their own budget references:
+``u_rot.sin_im[3][15]$_DFF_P_`` for ``clk_core``,
+``u_edge.current[235]$_DFFE_PP_`` for the shift clock and
+``u_bridge.hold_addr[8]$_DFFE_PP_`` for ``clk_apb`` (views of run 21). The
+chip must time the build from its own views. Its ``clk_core`` insertion
+delay is about 40 ps longer than 1.1's, since every gated group adds a gate
+and its own subtree below it; a chip that balances its tree to the block
+must take the delay from these views.
+
+Its SRAM clock pins are clocked 31.8 to 40.8 ps ahead of the flip-flops'
+mean at SS and 28.5 to 37.6 ps at FF (run 21), inside the window of 20 to
+50 ps with its 2 ps of margin, each behind a clock gate of its own at the
+end of its pair's branch. The block draws about 55% of 1.1's power on the
+same workload, so its static drop is lower, and the chip's bumps must still
+land on the straps at the pitch of section 10. The power rests on the SRAMs'
+typical-only views; a compiled SRAM's power with ``ce`` low differs from
+them.
+
+In scan shift the SRAMs see no clock edge, so a test program that loads the
+SRAMs before shifting finds their contents as they were. Scan capture, with
+``scan_en`` low, keeps the macros working as in the other releases.

@@ -62,7 +62,7 @@ pairs. The project's clock check on L2's final DEF passed at both corners.
    Skew at the flip-flops             15.0 ps          10.5 ps
    Insertion delay, clk_core mean     247.0 ps         161.8 ps
    SRAM clock ahead (window 22-48)    32.2 to 40.7 ps  28.3 to 38.5 ps
-   Clock gates                        80, test enables as required
+   Clock gates                        80, as required  80, as required
    =================================  ===============  ===============
 
 The branch of report buffer 0 at SS, as the timer reports it with the

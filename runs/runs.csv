@@ -56,3 +56,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 18,62282e8,2,power,,,,,,13266,86676,"power trial of the rebuilt 1.1 database: 155.39 mW on the workload at TT (64.5 mW in the SRAM views, 22.8 mW flip-flops), IR 2.28%, estimates"
 19,f858308,2,final,15.0,0.0,10.8,0,0,,,"low-power L1, SRAM and capture gates: clock check failed, u_rbuf.g_bank[0] 21.8 ps ahead at FF (22 to 48); pin buffer left out of gated branches"
 19,f97d31a,2,signoff,18.8,0.0,10.9,0,0,12908,83722,"low-power L2, all register gates: whole sign-off passed 29 checks, failed record only; 85.13 mW, IR 1.37% (estimates); own checks passed"
+20,8fa7b3c,2,recover,15.0,0.0,11.5,0,0,,83677,"low-power Vt recovery report: RVT 54.7 to 65.2%, SLVT 17.6 to 12.4%, standard-cell leakage 176.2 to 141.4 uW"
+21,8fa7b3c,2,signoff,18.9,0.0,11.0,0,0,12903,83677,"low-power build from a clean clone: SIGNOFF PASS (29 passed) with --record, 85.12 mW, IR 1.38% (estimates), own checks and branch table passed"

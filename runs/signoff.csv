@@ -47,3 +47,19 @@ bfr_eco,setup_slack_ns,0.016259
 bfr_eco,synth_cells,77552
 bfr_eco,timed_endpoints,61477
 bfr_eco,wire_length_um,585353
+bfr_lp,bench_lanes,2
+bfr_lp,bench_report_cycles,1024
+bfr_lp,cell_area_um2,12903.3
+bfr_lp,core_area_um2,49296.7
+bfr_lp,die_area_um2,50322
+bfr_lp,excepted_endpoints,3330
+bfr_lp,exceptions,10
+bfr_lp,hold_slack_ns,0.010985
+bfr_lp,lane_cycles_per_tone,32
+bfr_lp,max_delays_ns,0.69
+bfr_lp,period_ns,0.69
+bfr_lp,power_mw,85.1167
+bfr_lp,setup_slack_ns,0.018938
+bfr_lp,synth_cells,73884
+bfr_lp,timed_endpoints,58450
+bfr_lp,wire_length_um,565746
