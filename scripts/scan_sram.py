@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_flush import CHAINS, LIBERTY_GROUPS, VT_TAGS, lengths_from_def, lengths_from_report
+from scan_flush import CHAINS, LIBERTY_GROUPS, VT_TAGS, chains_from_def, chains_from_report
 
 MACROS = 16
 TIME_LIMIT = 600
@@ -141,10 +141,10 @@ def main():
     lengths = {}
     source = None
     if args.report and Path(args.report).is_file():
-        lengths = lengths_from_report(args.report)
+        lengths, _ = chains_from_report(args.report)
         source = args.report
     elif args.def_file and Path(args.def_file).is_file():
-        lengths = lengths_from_def(args.def_file)
+        lengths, _ = chains_from_def(args.def_file)
         source = args.def_file
     if sorted(lengths) != list(range(CHAINS)) or min(lengths.values()) == 0:
         fail(f"no length for every chain (report {args.report}, DEF {args.def_file})")
