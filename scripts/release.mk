@@ -17,7 +17,9 @@ GRADE_LEF       ?= $(GRADE_DIR)/views/bfr.lef
 GRADE_FINAL_DEF ?= $(GRADE_DIR)/final/bfr.def
 RELEASE_DIGESTS ?= runs/release_digests.txt
 GRADE_FINAL     ?= $(GRADE_DIR)/final
-RELEASES         = --release 1.0=$(FLOW_FINAL) --release 1.1=$(ECO_FINAL) --release 1.2=$(GRADE_FINAL)
+LP_FINAL        ?= build/lp/final
+RELEASES         = --release 1.0=$(FLOW_FINAL) --release 1.1=$(ECO_FINAL) --release 1.2=$(GRADE_FINAL) \
+                   --release 1.3=$(LP_FINAL)
 
 .PHONY: release-digests-record check-releases check-releases-fails
 .PHONY: check-dropin check-dropin-fails check-grade-sources check-grade-sources-fails
