@@ -436,12 +436,14 @@ release 1.1.
 
 The figures come from run 21 (commit 8fa7b3c): its whole sign-off run for
 the timing, power, leakage and drop, and the project's clock check on the
-final database for the insertion delays, taken as in section 4. The drop-in
-check (``make lp-dropin``) compared the build's abstract view and final DEF
-with 1.0's and found the outline, all 351 pins with their 437 shapes, the M8
-and M9 straps of both supplies and the supply pins equal. Sign-off's
-``frozen`` check found the ports, pin shapes, pin order and outline of 1.0's
-final DEF kept.
+final database for the insertion delays, taken as in section 4. Release 1.3
+is commit afc43f9: its clean ``make signoff`` build (run 22) gave a final
+DEF, netlist, SPEF and hand-off views byte-equal to run 21's, and signed
+them off again. The drop-in check (``make lp-dropin``) compared the build's
+abstract view and final DEF with 1.0's and found the outline, all 351 pins
+with their 437 shapes, the M8 and M9 straps of both supplies and the supply
+pins equal. Sign-off's ``frozen`` check found the ports, pin shapes, pin
+order and outline of 1.0's final DEF kept.
 
 The build's constraint views carry their own budget references:
 ``u_rot.sin_im[3][15]$_DFF_P_`` for ``clk_core``,

@@ -58,3 +58,8 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 19,f97d31a,2,signoff,18.8,0.0,10.9,0,0,12908,83722,"low-power L2, all register gates: whole sign-off passed 29 checks, failed record only; 85.13 mW, IR 1.37% (estimates); own checks passed"
 20,8fa7b3c,2,recover,15.0,0.0,11.5,0,0,,83677,"low-power Vt recovery report: RVT 54.7 to 65.2%, SLVT 17.6 to 12.4%, standard-cell leakage 176.2 to 141.4 uW"
 21,8fa7b3c,2,signoff,18.9,0.0,11.0,0,0,12903,83677,"low-power build from a clean clone: SIGNOFF PASS (29 passed) with --record, 85.12 mW, IR 1.38% (estimates), own checks and branch table passed"
+22,800d349,2,signoff,,,,,,,,"make signoff from a clean clone: layouts, digests and checks of 1.0, 1.1 and 1.2 passed; stopped at the scan-shift SRAM test on an import error (fixed in afc43f9)"
+22,afc43f9,2,signoff,16.2,0.0,11.9,0,0,13245,86448,"make signoff of four releases from a clean clone: 1.0 SIGNOFF PASS (29 passed), digests equal to the recorded ones"
+22,afc43f9,2,signoff,16.3,0.0,11.9,0,0,13266,86676,"make signoff of four releases from a clean clone: 1.1 SIGNOFF PASS (30 passed), digests equal to the recorded ones"
+22,afc43f9,2,signoff,16.4,0.0,11.4,0,0,14180,91673,"make signoff of four releases from a clean clone: 1.2 SIGNOFF PASS (30 passed), digests equal to the recorded ones, branch table equal to its trial"
+22,afc43f9,2,signoff,18.9,0.0,11.0,0,0,12903,83677,"release 1.3: make signoff of four releases from a clean clone, SIGNOFF PASS (30 passed), 85.12 mW, IR 1.38% (estimates), own checks and branch table passed, database equal to run 21's"
