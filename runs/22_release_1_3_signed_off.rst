@@ -184,7 +184,9 @@ streams started together after the source checks and ended at 24.4
 minutes (function sign-off of the four configurations), 29.2 (1.0 flow and
 checks, then the 1.1 ECO), 31.1 (low-power flow) and 33.3 (grade flow). Its
 grade and low-power final DEFs, built from the committed branch tables,
-equal the 1.2 and 1.3 digests (e6a2ef20... and 948993a4...). On commit
+equal the 1.2 and 1.3 digests (e6a2ef20... and 948993a4...). Its floorplan
+checks measured 61.8% placed for the low-power build (band 60 to 65%) and
+64.3% for the grade (band 63 to 68%). On commit
 6617f45, with the same CI inputs, it took 1,680 s (run 21), so the time
 varies by about five minutes on this machine, and the aim of 30 minutes was
 missed in this run.
