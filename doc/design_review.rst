@@ -40,7 +40,9 @@ The findings of the first review are listed below.
    O4    Edge estimator rate against its cell budget         Moderate  One column per 2 cycles, 16 multipliers          Cell count of ``bfr_edge`` at synthesis
    O5    A second report overwrites a full, unread buffer    Moderate  Header held while the user's buffer is busy      ``test=mixed``, two reports of one user
    L5    Next beat after a mid-report reset taken as a       Moderate  Header fields that must read 8x2, reserved       ``test=core_reset`` at beats 1, 100, 208;
-         header                                                        bits zero, beat count to ``rpt_tlast``           ``test=errors``, short and long reports
+         header                                                        bits zero, beat count to ``rpt_tlast``; a        ``test=errors``, short and long reports
+                                                                       sender starts a new packet after a core
+                                                                       reset (Interface Specification, section 6.1)
    L6    User table and segment list sampled at different    Moderate  Staging registers and per-user commit,           ``test=commit``
          times                                                         captured at header acceptance
    L7    Gated units miss the synchronous reset              Moderate  Clock gate enables forced on in reset            Four-state simulation of the netlist from X

@@ -179,7 +179,9 @@ synchronizer on its own clock, and ``rst_core_n`` also through one on
 
 * Each reset is held low for at least two cycles of its own clock, and that
   clock must run for the release, which takes two of its edges.
-* Either reset can be asserted alone, at any time.
+* Either reset can be asserted alone, at any time, while the clocks keep to
+  the ratio that the Reedbed-BFR Interface Specification, section 2.2,
+  states.
 * The reset ports carry no port budget. The constraints bound each path
   from them to one core period (690 ps).
 * In ``scan_mode`` each synchronizer output follows its reset port, and both

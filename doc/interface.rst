@@ -64,7 +64,8 @@ straight from a flip-flop.
 2.2 Clocks and resets
 ---------------------
 
-``clk_core`` and ``clk_apb`` are asynchronous to each other. Both resets are
+``clk_core`` and ``clk_apb`` are asynchronous to each other. The ``clk_apb``
+period must be at least three ``clk_core`` periods. Both resets are
 asserted asynchronously and released synchronously inside the block, each
 into its own clock. The minimum reset width is two cycles of the domain's own
 clock. Section 6 states what each reset does.
@@ -274,8 +275,11 @@ map sequence number ``seq`` at the time of the check.
 ------------------------------------
 
 A map is valid from the end of its report's resolution until the next report
-of the same user starts to be written into it. During that rebuild every read
-of the user returns ``err`` 1. When the rebuild ends, ``seq`` of the user
+of the same user starts to be written into it. A map has no minimum valid
+time. A rebuild of the same user that starts in the cycle in which the
+previous one ends leaves that map never readable, though its ``DONE_STATUS``
+bit is set and ``seq`` counts it. During that rebuild every read of the user
+returns ``err`` 1. When the rebuild ends, ``seq`` of the user
 increases by one, modulo 16. A reader that needs all three words of a tone
 from one report reads them and compares their ``seq``. If ``seq`` differs, or
 any response has ``err`` 1, it reads the tone again. The block does not
@@ -291,9 +295,13 @@ is decided by the cycle in which it is checked.
 ----------
 
 Registers are 32 bits wide at word-aligned byte addresses and are reached
-through the APB3 slave. A transfer takes a number of wait states that
-is fixed by the bridge at six ``clk_apb`` cycles from the setup phase to
-``apb_pready``. Reserved bits read 0 and ignore writes. A write to a read-only
+through the APB3 slave. A transfer that ends normally takes six ``clk_apb``
+cycles, its setup phase included, so that ``apb_pready`` is 1 in its sixth
+cycle (four wait states), while the ``clk_apb`` period is at least six
+``clk_core`` periods, as at the rated clocks. At the shortest allowed period
+it takes up to eight. A transfer that ends with ``apb_pslverr`` 1 because the
+APB side sees the core in reset takes at least three cycles, and never more
+than one that ends normally. Reserved bits read 0 and ignore writes. A write to a read-only
 register has no effect and ends normally. A transfer to an address not listed
 below, or not aligned to a word, reads 0, has no effect and ends with
 ``apb_pslverr`` 1.
@@ -344,7 +352,8 @@ A bit of ``ERR_STATUS`` or ``DONE_STATUS`` is cleared by writing 1 to it.
 Where the block sets a bit in the same cycle in which software clears it, the
 bit stays set. ``apb_irq`` is the OR of ``ERR_STATUS & IRQ_ENABLE[7:0]`` and
 ``DONE_STATUS & IRQ_ENABLE[15:8]``, brought into ``clk_apb``. It follows a
-change of the status within about four ``clk_apb`` cycles.
+change of the status or of ``IRQ_ENABLE`` within one ``clk_core`` cycle and
+four ``clk_apb`` cycles.
 
 5.4 Requests that meet
 ----------------------
@@ -381,9 +390,9 @@ numbers, and the precoder port. Requests inside the precoder port are dropped
 with no response, except that a response already presented when the reset is
 asserted can still be transferred at the first edge of the reset. A report
 partly received is lost. After the reset the
-next beat on the stream is taken as a header. A sender that finishes a packet
-cut by the reset sends a beat that fails the header check, so the rest of
-that packet is dropped and the user's ``ERR_STATUS`` bit is set. Map contents
+next beat on the stream is taken as a header. A sender must therefore start a
+new packet after a core reset, since the rest of a cut packet is checked as a
+new report and a payload beat can pass the header check. Map contents
 in the SRAMs are not cleared, but they cannot be read until a new report
 completes.
 
@@ -401,11 +410,10 @@ new one end with ``apb_pslverr`` 1. It takes the core as out of reset only
 after four consecutive ``clk_apb`` cycles with the reset released. A transfer
 whose setup phase starts before the sixth rising edge of ``clk_apb`` after
 ``rst_core_n`` rises therefore ends with ``apb_pslverr`` 1, and one that starts
-after the seventh ends normally. A transfer takes six ``clk_apb`` cycles from
-its setup phase to ``apb_pready``.
+after the seventh ends normally.
 
-A core reset asserted less than three ``clk_apb`` cycles before
-``apb_pready`` of a write can arrive after the write has taken effect. The
+A core reset asserted less than three ``clk_apb`` cycles before the
+``clk_apb`` edge on which ``apb_pready`` rises can arrive after the write has taken effect. The
 write then ends normally, and the reset clears the register as it clears all
 others.
 

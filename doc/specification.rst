@@ -186,8 +186,9 @@ phase beyond the estimate's rounding.
 The phase of P = X + jY is found by CORDIC vectoring in plain two's
 complement, with 28-bit X and Y and a 16-bit angle z in units of 1/65536 of a
 turn. If X is negative, X and Y are negated and z starts at 32768, otherwise
-at 0. Then for i = 0 to 13, where Y >= 0, X += Y >>> i, Y -= X >>> i and
-z += A[i], and otherwise the signs are reversed. A zero inner product takes
+at 0. Then for i = 0 to 13, where Y >= 0, X and Y become X + (Y >>> i) and
+Y - (X >>> i), both from their values before the step, and z += A[i], and
+otherwise the signs are reversed. A zero inner product takes
 the first branch at every step and gives theta = 1136. The angles A[i] =
 round(65536 atan(2^-i) / (2 pi)) are 8192, 4836, 2555, 1297, 651, 326, 163,
 81, 41, 20, 10, 5, 3 and 1. The phase is theta = ((z + 8) >> 4) mod 4096. The
@@ -280,7 +281,8 @@ can rise, so a core reset that the APB side has not yet seen cannot be
 followed by arming on the acknowledgement of an earlier one. Without these
 samples, two core resets about four ``clk_apb`` cycles apart could let a
 write that ended with ``apb_pslverr`` take effect (``test=core_reset_pair``).
-The margin holds while ``clk_core`` is at least as fast as ``clk_apb``.
+The margin holds at every clock ratio that the Reedbed-BFR Interface
+Specification, section 2.2, allows.
 
 5 Memories
 ==========
