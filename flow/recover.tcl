@@ -105,8 +105,8 @@ foreach threshold $recover_thresholds {
       incr undone
     }
   }
-  # A round that leaves the worst slack below where it started is taken back
-  # whole, and recovery ends there
+  # A round that leaves the worst slack negative, or below a negative start, is
+  # taken back whole, and recovery ends there
   set wns [sta::worst_slack -max]
   if {$wns < min(0.0, $start_wns)} {
     foreach entry $swapped {
