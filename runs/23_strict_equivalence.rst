@@ -1,0 +1,79 @@
+=========================================================
+Run 23: equivalence of the four releases, x read strictly
+=========================================================
+
+1 What was run
+==============
+
+The equivalence job template had set ``golden_x: dont_care``, under which an
+x of the reference may take any value that serves, so a pass said less than
+under eqcheck's default. Its comment gave as the reason an angle table read
+past the end of its 1,025 entries, a read that the RTL freeze had already
+removed (the table holds 1,024 entries and offset 1024 reads Q(1024)
+directly). The key was taken out of ``tools/equivalence.yaml``, and nothing
+else changed: the RTL, the netlists and the layouts are those of the
+releases.
+
+With the key out, ``make ci`` ran once in a checkout of commit ee6e108 on
+this machine, from an empty build folder, at the flow's pinned eight
+threads. It rebuilt the four final databases and ran the equivalence job on
+each final netlist, four threads each, budget 600 s. It took 29.3 minutes
+(function 23.2, 1.0 and 1.1 26.8, low-power build 28.0, grade 29.3) and
+ended with exit 0. This is not the CI run of record: that runs on a clean
+clone of the commit that lands (section 4).
+
+``make check-releases`` then compared the rebuilt final DEFs and netlists
+with ``runs/release_digests.txt``. All eight are equal, so the netlists
+proved are the released ones. It failed as a whole on 1.1's GDS, which
+``make ci`` does not write (the release build does)::
+
+   PASS 1.0 netlist: build/flow/final/bfr.v matches a617b6e4fca972bc
+   PASS 1.1 netlist: build/eco/final/bfr.v matches 6d86cbb70f89a225
+   PASS 1.2 netlist: build/grade/final/bfr.v matches c7bfb0dd64d6bb9a
+   PASS 1.3 netlist: build/lp/final/bfr.v matches a2e9609b7f896bd8
+   FAIL 1.1 gds: build/eco/final/bfr.gds missing
+
+2 Proofs
+========
+
+.. table:: Equivalence of each release's final netlist, x read strictly
+
+   =======  =====================  ===================  ======
+   Release  Target                 Verdict              Wall
+   =======  =====================  ===================  ======
+   1.0      ``equivalence``        EQUIVALENT (exit 0)  51.5 s
+   1.1      ``eco-equivalence``    EQUIVALENT (exit 0)  39.6 s
+   1.2      ``grade-equivalence``  EQUIVALENT (exit 0)  35.3 s
+   1.3      ``lp-equivalence``     EQUIVALENT (exit 0)  36.0 s
+   =======  =====================  ===================  ======
+
+The wall times are eqcheck's own (``wall_s`` in each ``report.json``). Each
+verdict line names what it lets off: the inputs held at constants
+(``scan_en``, ``scan_mode``), the run from a reset of both resets, the
+golden's power-up state, ``control_rule: off`` and the ignored fill, tap and
+decap cells. None names an x of the golden. The first lines of 1.2's::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+   mode replace, with registers free (not paired one to one), assuming inputs
+   held at constants: scan_en=0, scan_mode=0; the run starts from a reset ...
+
+``make equivalence-fails`` then ran on 1.0 with the same template: the copy
+with one gate before ``u_bridge.apb_prdata[0]`` changed
+(``_093607_: INVx1_ASAP7_75t_R -> BUFx10_ASAP7_75t_R``) ended NOT-EQUIVALENT
+(exit 1) in 89.8 s, so the self-test passed.
+
+3 Result
+========
+
+Every proof passes with the strict default, so no x of the RTL is needed to
+prove any release, and the job sets no key about x. The ``[[retimed]]``
+entries of the four sign-off configurations rest on this proof from reset.
+
+4 Not done
+==========
+
+* The sign-off runs of the releases were not repeated: no database, netlist
+  or view changed.
+* The 1.1 GDS was not rebuilt here; its digest was last compared in run 22.
+* ``make equivalence-fails`` ran on 1.0 only; the other releases share the
+  template and the target.
