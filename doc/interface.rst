@@ -301,8 +301,8 @@ cycle (four wait states), while the ``clk_apb`` period is at least six
 ``clk_core`` periods, as at the rated clocks. At the shortest allowed period
 it takes up to eight. A transfer that ends with ``apb_pslverr`` 1 because the
 APB side sees the core in reset takes at least three cycles, and never more
-than one that ends normally. Reserved bits read 0 and ignore writes. A write to a read-only
-register has no effect and ends normally. A transfer to an address not listed
+than one that ends normally. Reserved bits read 0 and ignore writes. A write
+to a read-only register has no effect and ends normally. A transfer to an address not listed
 below, or not aligned to a word, reads 0, has no effect and ends with
 ``apb_pslverr`` 1.
 
@@ -413,9 +413,9 @@ whose setup phase starts before the sixth rising edge of ``clk_apb`` after
 after the seventh ends normally.
 
 A core reset asserted less than three ``clk_apb`` cycles before the
-``clk_apb`` edge on which ``apb_pready`` rises can arrive after the write has taken effect. The
-write then ends normally, and the reset clears the register as it clears all
-others.
+``clk_apb`` edge on which ``apb_pready`` rises can arrive after the write has
+taken effect. The write then ends normally, and the reset clears the register
+as it clears all others.
 
 6.2 APB reset alone
 -------------------
