@@ -19,8 +19,7 @@ this machine, from an empty build folder, at the flow's pinned eight
 threads. It rebuilt the four final databases and ran the equivalence job on
 each final netlist, four threads each, budget 600 s. It took 29.3 minutes
 (function 23.2, 1.0 and 1.1 26.8, low-power build 28.0, grade 29.3) and
-ended with exit 0. This is not the CI run of record: that runs on a clean
-clone of the commit that lands (section 4).
+ended with exit 0. The CI run on a clean clone is in section 4.
 
 ``make check-releases`` then compared the rebuilt final DEFs and netlists
 with ``runs/release_digests.txt``. All eight are equal, so the netlists
@@ -69,7 +68,18 @@ Every proof passes with the strict default, so no x of the RTL is needed to
 prove any release, and the job sets no key about x. The ``[[retimed]]``
 entries of the four sign-off configurations rest on this proof from reset.
 
-4 Not done
+4 CI
+====
+
+``.ci/run`` ran alone on a clean clone of commit 48dbe96, which holds the
+template without the key, with an empty home folder. It passed in 31.8
+minutes (1,910 s): function 24.4, 1.0 and 1.1 27.9, low-power build 29.8,
+grade 31.8. Its four equivalence gates ended EQUIVALENT (exit 0) in 40.5
+(1.0), 42.0 (1.1), 44.1 (1.2) and 38.0 s (1.3), with no ``golden_x`` in
+their job files, and its final DEFs and netlists equal the release
+digests.
+
+5 Not done
 ==========
 
 * The sign-off runs of the releases were not repeated: no database, netlist
