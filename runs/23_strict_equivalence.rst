@@ -5,16 +5,16 @@ Run 23: equivalence of the four releases, x read strictly
 1 What was run
 ==============
 
-The equivalence job template had set ``golden_x: dont_care``, under which an
-x of the reference may take any value that serves, so a pass said less than
-under eqcheck's default. Its comment gave as the reason an angle table read
-past the end of its 1,025 entries, a read that the RTL freeze had already
-removed (the table holds 1,024 entries and offset 1024 reads Q(1024)
-directly). The key was taken out of ``tools/equivalence.yaml``, and nothing
-else changed: the RTL, the netlists and the layouts are those of the
-releases.
+The equivalence job template (``tools/equivalence.yaml``) had let an x of
+the reference take any value that serves, so a pass said less than under
+the equivalence checker's strict default. Its comment gave as the reason an
+angle table read past the end of its 1,025 entries, a read that the RTL
+freeze had already removed (the table holds 1,024 entries and offset 1024
+reads Q(1024) directly). The setting was taken out of the template, and
+nothing else changed: the RTL, the netlists and the layouts are those of
+the releases.
 
-With the key out, ``make ci`` ran once in a checkout of commit ee6e108 on
+With the setting out, ``make ci`` ran once in a checkout of commit ee6e108 on
 this machine, from an empty build folder, at the flow's pinned eight
 threads. It rebuilt the four final databases and ran the equivalence job on
 each final netlist, four threads each, budget 600 s. It took 29.3 minutes
@@ -40,32 +40,28 @@ proved are the released ones. It failed as a whole on 1.1's GDS, which
    =======  =====================  ===================  ======
    Release  Target                 Verdict              Wall
    =======  =====================  ===================  ======
-   1.0      ``equivalence``        EQUIVALENT (exit 0)  51.5 s
-   1.1      ``eco-equivalence``    EQUIVALENT (exit 0)  39.6 s
-   1.2      ``grade-equivalence``  EQUIVALENT (exit 0)  35.3 s
-   1.3      ``lp-equivalence``     EQUIVALENT (exit 0)  36.0 s
+   1.0      ``equivalence``        equal (exit 0)       51.5 s
+   1.1      ``eco-equivalence``    equal (exit 0)       39.6 s
+   1.2      ``grade-equivalence``  equal (exit 0)       35.3 s
+   1.3      ``lp-equivalence``     equal (exit 0)       36.0 s
    =======  =====================  ===================  ======
 
-The wall times are eqcheck's own (``wall_s`` in each ``report.json``). Each
-verdict line names what it lets off: the inputs held at constants
-(``scan_en``, ``scan_mode``), the run from a reset of both resets, the
-golden's power-up state, ``control_rule: off`` and the ignored fill, tap and
-decap cells. None names an x of the golden. The first lines of 1.2's::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-   mode replace, with registers free (not paired one to one), assuming inputs
-   held at constants: scan_en=0, scan_mode=0; the run starts from a reset ...
+The wall times are the checker's own, from each job's report. Each
+verdict names what it lets off: the inputs held at constants (``scan_en``,
+``scan_mode``), the run from a reset of both resets, the reference's
+power-up state, the unchecked glitches on clocks and resets, and the
+ignored fill, tap and decap cells. None lets off an x of the reference.
 
 ``make equivalence-fails`` then ran on 1.0 with the same template: the copy
 with one gate before ``u_bridge.apb_prdata[0]`` changed
-(``_093607_: INVx1_ASAP7_75t_R -> BUFx10_ASAP7_75t_R``) ended NOT-EQUIVALENT
+(``_093607_: INVx1_ASAP7_75t_R -> BUFx10_ASAP7_75t_R``) was found not equal
 (exit 1) in 89.8 s, so the self-test passed.
 
 3 Result
 ========
 
 Every proof passes with the strict default, so no x of the RTL is needed to
-prove any release, and the job sets no key about x. The ``[[retimed]]``
+prove any release, and the job sets nothing about x. The ``[[retimed]]``
 entries of the four sign-off configurations rest on this proof from reset.
 
 4 CI
@@ -74,9 +70,9 @@ entries of the four sign-off configurations rest on this proof from reset.
 ``.ci/run`` ran alone on a clean clone of commit 48dbe96, which holds the
 template without the key, with an empty home folder. It passed in 31.8
 minutes (1,910 s): function 24.4, 1.0 and 1.1 27.9, low-power build 29.8,
-grade 31.8. Its four equivalence gates ended EQUIVALENT (exit 0) in 40.5
-(1.0), 42.0 (1.1), 44.1 (1.2) and 38.0 s (1.3), with no ``golden_x`` in
-their job files, and its final DEFs and netlists equal the release
+grade 31.8. Its four equivalence gates proved the netlists equal (exit 0) in
+40.5 (1.0), 42.0 (1.1), 44.1 (1.2) and 38.0 s (1.3), with no let-off on x
+in their job files, and its final DEFs and netlists equal the release
 digests.
 
 5 Not done
