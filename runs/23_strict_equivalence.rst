@@ -68,7 +68,7 @@ entries of the four sign-off configurations rest on this proof from reset.
 ====
 
 ``.ci/run`` ran alone on a clean clone of commit 48dbe96, which holds the
-template without the key, with an empty home folder. It passed in 31.8
+template without that setting, with an empty home folder. It passed in 31.8
 minutes (1,910 s): function 24.4, 1.0 and 1.1 27.9, low-power build 29.8,
 grade 31.8. Its four equivalence gates proved the netlists equal (exit 0) in
 40.5 (1.0), 42.0 (1.1), 44.1 (1.2) and 38.0 s (1.3), with no let-off on x
