@@ -73,7 +73,9 @@ minutes (1,910 s): function 24.4, 1.0 and 1.1 27.9, low-power build 29.8,
 grade 31.8. Its four equivalence gates proved the netlists equal (exit 0) in
 40.5 (1.0), 42.0 (1.1), 44.1 (1.2) and 38.0 s (1.3), with no let-off on x
 in their job files, and its final DEFs and netlists equal the release
-digests.
+digests. On a clean clone of commit 32c58c4, which changes documents and
+records only, it passed again in 33.5 minutes (2,009 s): function 25.1,
+1.0 and 1.1 29.7, low-power build 31.6, grade 33.5.
 
 5 Not done
 ==========

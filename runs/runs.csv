@@ -65,3 +65,4 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 22,afc43f9,2,signoff,18.9,0.0,11.0,0,0,12903,83677,"release 1.3: make signoff of four releases from a clean clone, SIGNOFF PASS (30 passed), 85.12 mW, IR 1.38% (estimates), own checks and branch table passed, database equal to run 21's"
 23,ee6e108,2,equivalence,,,,,,,,"make ci with x of the reference read strictly: 1.0, 1.1, 1.2 and 1.3 final netlists (equal to the release digests) proved equal in 51.5, 39.6, 35.3 and 36.0 s; self-test on 1.0 exit 1"
 23,48dbe96,2,ci,,,,,,,,".ci/run alone on a clean clone with an empty home: passed in 31.8 min; four equivalence gates with x read strictly proved equal in 40.5, 42.0, 44.1 and 38.0 s; final DEFs and netlists equal the release digests"
+23,32c58c4,2,ci,,,,,,,,".ci/run alone on a clean clone with an empty home: passed in 33.5 min, over the 30-minute aim"
